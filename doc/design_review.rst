@@ -182,6 +182,6 @@ partition clock latency at SS             270 ps        221 to 277 ps (``make fx
 SLVT share, partition                     under 35%     5.9% routed (``make fxm_part-report``)
 ========================================  ============  ==========================================
 
-The smaller partition changed the outline to 166.32 x 332.64 um but not the architecture. The
-top's idle ratio was answered with leaf clock gates, a level that the plan already had, and the
-ratio is to be measured again.
+The smaller partition changed the outline (now 164.544 x 329.13 um, with the copy pitch on the
+track grid) but not the architecture. The top's idle ratio was answered with leaf clock gates, a
+level that the plan already had, and the ratio is to be measured again.

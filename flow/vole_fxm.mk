@@ -52,6 +52,12 @@ $(VOLE_DIR)/pdn/pdn.odb: $(VOLE_DIR)/floorplan/floorplan.odb $(VOLE_FLOW)/pdn.tc
 	$(VOLE_ENV) $(VOLE_OPENROAD) -log $(@D)/pdn.log $(VOLE_FLOW)/pdn.tcl
 	$(VOLE_ENV) $(VOLE_PYTHON) -log $(@D)/bumps.log $(VOLE_FLOW)/bump_plan.py
 
+# FEED POINTS FOR SIGN-OFF
+# The bump plan's feed points are copied into signoff/vole_fxm.toml, which is committed.
+.PHONY: vole_fxm-power-sources
+vole_fxm-power-sources: $(VOLE_DIR)/pdn/pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py signoff/vole_fxm.toml $(VOLE_DIR)/pdn/power_sources.toml
+
 # PLACEMENT
 $(VOLE_DIR)/place/place.odb: $(VOLE_DIR)/pdn/pdn.odb $(VOLE_PART_LIBS) $(VOLE_FLOW)/place.tcl $(VOLE_SDC) flow/common/setup.tcl
 	mkdir -p $(@D)

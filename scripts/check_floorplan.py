@@ -40,6 +40,18 @@ def area(box):
     return um(box.xMax() - box.xMin()) * um(box.yMax() - box.yMin())
 
 
+track_cache = {}
+
+
+def track_positions(layer):
+    """Positions of a layer's tracks across its preferred direction"""
+    if layer.getName() not in track_cache:
+        grid = block.findTrackGrid(layer)
+        horizontal = layer.getDirection() == "HORIZONTAL"
+        track_cache[layer.getName()] = set(grid.getGridY() if horizontal else grid.getGridX())
+    return track_cache[layer.getName()]
+
+
 def within(value, bounds):
     return bounds[0] - 0.001 <= value <= bounds[1] + 0.001
 
@@ -115,6 +127,39 @@ for goal in targets["macros"]:
         multiple = round(goal["pitch_multiple_um"] * dbu)
         check(len(pitches) == 1 and all(pitch % multiple == 0 for pitch in pitches),
               f"copy pitch {sorted(um(pitch) for pitch in pitches)} um a multiple of {goal['pitch_multiple_um']} um")
+
+    # Each signal pin of a macro lies on a track of its layer, and no track of the layer named
+    # under pins_clear_of crosses one.
+    if goal.get("pins_on_tracks") or "pins_clear_of" in goal:
+        clear_layer = block.getTech().findLayer(goal.get("pins_clear_of", "")) if "pins_clear_of" in goal else None
+        off_track = []
+        crossed = []
+        for inst in group:
+            for iterm in inst.getITerms():
+                if iterm.getSigType() != "SIGNAL":
+                    continue
+                # A pin's placed bounding box, on the layer of its shapes (one rectangle a pin here)
+                layers = {geometry.getTechLayer() for mpin in iterm.getMTerm().getMPins()
+                          for geometry in mpin.getGeometry()} - {None}
+                box = iterm.getBBox()
+                for layer in layers:
+                    horizontal = layer.getDirection() == "HORIZONTAL"
+                    if goal.get("pins_on_tracks"):
+                        positions = track_positions(layer)
+                        centre = (box.yMin() + box.yMax()) // 2 if horizontal else (box.xMin() + box.xMax()) // 2
+                        if centre not in positions:
+                            off_track.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+                    if clear_layer is not None:
+                        low, high = ((box.yMin(), box.yMax()) if clear_layer.getDirection() == "HORIZONTAL"
+                                     else (box.xMin(), box.xMax()))
+                        hits = [track for track in track_positions(clear_layer) if low <= track <= high]
+                        if hits:
+                            crossed.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        if goal.get("pins_on_tracks"):
+            check(not off_track, f"{goal['pattern']} pins on their layer's tracks ({len(off_track)} not: {off_track[:4]})")
+        if clear_layer is not None:
+            check(not crossed, f"{goal['pattern']} pins clear of {goal['pins_clear_of']} tracks "
+                               f"({len(crossed)} crossed: {crossed[:4]})")
 
     halo = round(goal["halo_um"] * dbu)
     intruders = []

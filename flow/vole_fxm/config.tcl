@@ -25,7 +25,7 @@ if {[info commands corner_libs] ne "" && [info commands kit_corner_libs] eq ""} 
 set west_strip 26.0                     ;# least, for the PHY registers and the compaction pipeline
 set east_strip 6.0
 set south_band 46.0
-set channel 10.0
+set channel 8.64                        ;# the copy grid gives 6.48 or 8.64 um, at most 12
 set north_margin 6.0
 set aspect 2.0
 set core_margin 1.08
@@ -34,6 +34,7 @@ set row_height 0.270
 set site_width 0.054
 set sram_gap 10.26                      ;# west of each SRAM, for its pins and store logic
 set macro_halo 2.0
+set macro_grid_x 0.432                  ;# site (54 nm) and M1, M3, M5 track pitches (36, 36, 48 nm)
 
 # PINS
 set pin_length 0.240
@@ -47,11 +48,11 @@ set rail_width 0.018
 set m5_width 0.120                      ;# standard-cell areas and SRAMs only
 set m5_pitch 5.40
 set m6_width 0.288
-set m6_pitch 4.05                       ;# 15 rows
+set m6_pitch 3.24                       ;# 12 rows
 set m7_width 0.544
 set m7_pitch 10.0
 set m8_width 1.6
-set m8_pitch 8.10                       ;# 30 rows, and the partition copy pitch is a multiple
+set m8_pitch 6.48                       ;# 24 rows and 81 M8 tracks; the copy pitch is a multiple
 set m9_width 1.6
 set m9_pitch 8.0                        ;# a bump pitch of 40 um is five strap pitches
 set m6_m7_cut_pitch 0.078
@@ -61,7 +62,7 @@ set m8_m9_cut_pitch 0.114
 set bump_pitch 40.0                     ;# between bumps of one rail along a row
 set bump_size 16.0
 set feed_step 2.0
-set top_sram_row 21.0                   ;# SRAM row centre above the south core edge
+set top_sram_row 22.08                  ;# SRAM row centre above the south core edge
 set part_sram_row 21.0                  ;# partition SRAM row centre below its north edge
 
 # ROUTING

@@ -5,47 +5,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# MACRO PINS ON THE ROUTING TRACKS
-# The copy pitch of 72.9 um is a whole number of rows and M8 straps but not of M4 tracks, so
-# three copies have their pins 12 to 24 nm off the tracks, and the router finds no access to
-# the clock pins that share a row boundary. Each copy is moved by at most half a track.
-set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
-lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne $partition } {
-    continue
-  }
-  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-  set offset [expr {($pin_y - $track_origin) % $track_step}]
-  set shift [expr {$offset <= $track_step / 2 ? -$offset : $track_step - $offset}]
-  lassign [$inst getLocation] inst_x inst_y
-  $inst setPlacementStatus PLACED
-  $inst setLocation $inst_x [expr {$inst_y + $shift}]
-  $inst setPlacementStatus FIRM
-  puts "[$inst getName] moved by $shift nm"
-}
-
-# The SRAM pins are 24 nm squares on the west edge. Where an M5 track crosses them, the router
-# reaches them by vias and then fails along the pin wall, so such an SRAM is moved by half a
-# track to leave its pins between two M5 tracks.
-set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
-lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne $sram_master } {
-    continue
-  }
-  set pin_box [[lindex [[[$inst getMaster] findMTerm clk] getMPins] 0] getBBox]
-  lassign [$inst getLocation] inst_x inst_y
-  set low [expr {$inst_x + [$pin_box xMin]}]
-  set high [expr {$inst_x + [$pin_box xMax]}]
-  set next_track [expr {$track_origin + int(ceil(double($low - $track_origin) / $track_step)) * $track_step}]
-  set shift [expr {$next_track <= $high ? $track_step / 2 : 0}]
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$inst_x + $shift}] $inst_y
-  $inst setPlacementStatus FIRM
-  puts "[$inst getName] moved by $shift nm"
-}
-
 # TREE CELLS AND BALANCE SETTINGS
 set clock_wire_layer M5
 set clock_gate_cell ICGx4_ASAP7_75t_L

@@ -23,7 +23,9 @@ set part_height [ord::dbu_to_microns [$part_master getHeight]]
 # the width left over by the partition and the east strip.
 set die_height [expr {$south_band + 4 * $part_height + 3 * $channel + $north_margin}]
 set die_width [expr {max($west_strip + $part_width + $east_strip, $die_height / $aspect)}]
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+# The partition's west edge falls on the macro grid and the east strip keeps its width.
+set part_x [expr {ceil(($die_width - $east_strip - $part_width) / $macro_grid_x - 1e-6) * $macro_grid_x}]
+set die_width [expr {$part_x + $part_width + $east_strip}]
 set die_height [expr {ceil($aspect * $die_width / $row_height) * $row_height}]
 puts "outline $die_width x $die_height um, partition $part_width x $part_height um"
 

@@ -41,7 +41,7 @@ Open items with their figures stand in `signoff/pending`.
 
 The RTL is frozen at the commit that adds this line: from here an RTL change needs a reason
 from a report, a review or a failing test. The partition outline is 130.896 x 62.640 um (54% of
-the synthesized cell and macro area at the start) and the top outline 166.32 x 332.64 um, set by
+the synthesized cell and macro area at the start) and the top outline 164.544 x 329.13 um, set by
 the partition stack and the pin edges; `doc/specification.rst` derives both.
 
 ## Building
