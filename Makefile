@@ -99,6 +99,18 @@ clock-report: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl
 	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_latency_$(corner).txt) > $(FLAT)/clock_latency.txt || status=1; \
 	exit $$status
 
+# SIGN-OFF
+# Both levels are built to GDS and their hand-off views, the sign-off command runs whole on
+# each, and then the project's own measurements. Every step runs before the status is returned.
+signoff: fxm_part-views fxm_part-report fxm_part-picture vole_fxm-views vole_fxm-report vole_fxm-picture
+	status=0; \
+	signoff run signoff/fxm_part.toml -j $(THREADS) --out $(BUILD)/signoff/fxm_part || status=1; \
+	signoff run signoff/vole_fxm.toml -j $(THREADS) --out $(BUILD)/signoff/vole_fxm || status=1; \
+	for check in flat-timing clock-report scan-shift power-ratio xprop; do \
+	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 ci: bench formal model-check xprop early check-floorplan
 

@@ -134,8 +134,10 @@ $(VOLE_DIR)/route/global.odb: $(VOLE_DIR)/cts/cts.odb $(VOLE_SDC) $(VOLE_FLOW)/g
 	$(VOLE_ENV) INPUT=$< $(VOLE_OPENROAD) -log $(@D)/global.log $(VOLE_FLOW)/global_route.tcl
 
 # DETAILED ROUTE, FILL AND ANTENNA CHECK
+# The router takes up to eight threads, which its result depends on.
+VOLE_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
 $(VOLE_DIR)/route/route.odb: $(VOLE_DIR)/route/global.odb $(VOLE_FLOW)/detail_route.tcl
-	$(VOLE_ENV) INPUT=$< $(VOLE_OPENROAD) -log $(@D)/route.log $(VOLE_FLOW)/detail_route.tcl
+	$(VOLE_ENV) INPUT=$< ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/route.log $(VOLE_FLOW)/detail_route.tcl
 
 .PHONY: vole_fxm-final vole_fxm-gds vole_fxm-views vole_fxm-report vole_fxm-picture vole_fxm-signoff
 

@@ -77,7 +77,7 @@ def build_simulation(level, netlists, work):
     run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-j", "4",
          "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
          "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--Mdir", f"{work}/obj",
-         "--top-module", top, "-o", "simulation", cell_models, *models, *netlists,
+         "--top-module", top, "-o", "simulation", "tests/power/trace.vlt", cell_models, *models, *netlists,
          LEVELS[level]["bench"], LEVELS[level]["wrapper"]], f"{work}/verilator.log")
     return f"{work}/obj/simulation"
 
@@ -112,20 +112,36 @@ def activities(binary, work, workload_activity, idle_activity):
 
 
 # POWER ANALYSIS
+def check_variables(activity):
+    # OpenSTA parses only bit values, so any other kind of variable breaks the time line.
+    with open(activity) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "$var" and words[1] in ("real", "realtime", "string"):
+                raise Failure(f"{activity} holds the {words[1]} variable {words[4]}")
+            if words and words[0] == "$enddefinitions":
+                return
+    raise Failure(f"{activity} has no end of definitions")
+
+
 def analyse(level, database, activity, scopes, report, parasitics, part_views):
     if not Path(activity).is_file() or Path(activity).stat().st_size == 0:
         raise Failure(f"no activity in {activity}")
+    check_variables(activity)
     settings = LEVELS[level]
-    env = {"LEVEL_CONFIG": settings["config"], "SDC_FILE": settings["sdc"], "MACROS": settings["macros"],
-           "CORNERS": "typical", "INPUT": database, "ACTIVITY": activity, "SCOPES": " ".join(scopes),
-           "REPORT": report, "PARASITICS": parasitics, "PART_VIEWS": part_views, "THREADS": "4"}
+    views = f"{report}.views"
+    Path(views).mkdir(exist_ok=True)
+    env = {"LEVEL_CONFIG": "tests/power/macro_views.tcl", "DESIGN_CONFIG": settings["config"], "MACRO_VIEWS": views,
+           "SDC_FILE": settings["sdc"], "MACROS": settings["macros"], "CORNERS": "typical", "INPUT": database,
+           "ACTIVITY": activity, "SCOPES": " ".join(scopes), "REPORT": report, "PARASITICS": parasitics,
+           "PART_VIEWS": part_views, "THREADS": "4"}
     run(["openroad", "-no_init", "-no_splash", "-exit", "tests/power/power.tcl"], f"{report}.log", env)
     results = []
     for block in Path(report).read_text().split("scope ")[1:]:
         fields = {"clocks": [], "power": {}, "masters": {}}
         for line in block.splitlines():
             words = line.split()
-            if words[0] in ("pins", "annotated_pins", "clock_pins"):
+            if words[0] in ("pins", "annotated_pins", "clock_pins", "duty_outside"):
                 fields[words[0]] = int(words[1])
             elif words[0] == "clock":
                 fields["clocks"].append((words[1], float(words[2]), words[3]))
@@ -187,6 +203,9 @@ def check_result(result, what, periods, problems):
     share = (result["annotated_pins"] + result["clock_pins"]) / max(result["pins"], 1)
     if share < ANNOTATION_LIMIT:
         problems.append(f"{what} {result['scope']}: {100 * share:.1f}% of pins annotated")
+    if result["duty_outside"]:
+        problems.append(f"{what} {result['scope']}: {result['duty_outside']} pins take a duty outside 0 to 1 "
+                        f"from the activity")
     for name, period, source in result["clocks"]:
         simulated = periods.get(f"{result['scope']}/{source}", 0.0)
         result.setdefault("simulated_ns", {})[name] = simulated

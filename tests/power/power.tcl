@@ -33,16 +33,22 @@ foreach scope $::env(SCOPES) {
   # ANNOTATION
   set annotated 0
   set clock_pins 0
+  set duty_outside 0
   foreach pin $activity_pins {
-    switch [lindex [get_property $pin activity] 2] {
+    lassign [get_property $pin activity] density duty origin
+    switch $origin {
       vcd { incr annotated }
       clock { incr clock_pins }
+    }
+    if {$duty < 0.0 || $duty > 1.0} {
+      incr duty_outside
     }
   }
   puts $report "scope $scope"
   puts $report "pins [llength $activity_pins]"
   puts $report "annotated_pins $annotated"
   puts $report "clock_pins $clock_pins"
+  puts $report "duty_outside $duty_outside"
 
   # CLOCKS
   # Pins of the ungated clock take the clock's own activity, so the simulated period is read
