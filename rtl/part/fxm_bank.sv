@@ -52,9 +52,19 @@ module fxm_bank (
   end
 
 `ifndef SYNTHESIS
+  // Nothing is judged before the first reset, since the state is unknown until then
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The access pattern of the buffer leaves a free cycle between two writes to a bank, so the
   // held write has always gone to the SRAM before the next one arrives.
-  hold_free_at_write: assert property (@(posedge clk) disable iff (reset) !(write && hold_full));
+  hold_free_at_write: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    !(write && hold_full));
 `endif
 
   // SRAM PAIR
