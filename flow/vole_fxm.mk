@@ -152,8 +152,15 @@ vole_fxm-views: $(VOLE_VIEWS)/vole_fxm.lef
 vole_fxm-report: $(VOLE_FINAL)/report/cells.rpt $(VOLE_FINAL)/report/clock_slow.rpt
 vole_fxm-picture: runs/vole_fxm_layout.png
 
+# ECO ON THE ROUTED DATABASE
+# Repair on extracted parasitics, with the scan and test enables free, and an incremental route.
+.PHONY: vole_fxm-eco
+vole_fxm-eco: $(VOLE_DIR)/route/eco.odb
+$(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl
+	$(VOLE_ENV) INPUT=$< ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
+
 # FINAL DATABASE, DEF AND NETLIST
-$(VOLE_FINAL)/final.odb: $(VOLE_DIR)/route/route.odb flow/common/final.tcl
+$(VOLE_FINAL)/final.odb: $(VOLE_DIR)/route/eco.odb flow/common/final.tcl
 	mkdir -p $(@D)
 	$(VOLE_ENV) INPUT=$< OUTPUT_DIR=$(@D) $(VOLE_OPENROAD) -log $(@D)/final.log flow/common/final.tcl
 

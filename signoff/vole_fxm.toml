@@ -37,6 +37,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in and its chains 16 to 20 stitched after global placement"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready_reg", "u_reg_bridge.cross_ack_reg", "u_reg_bridge.cross_request_reg"]
+reason = "the register bridge's core-ready, request and acknowledge levels, each into a two-flop fxm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.first_stage_reg"]
+reason = "asynchronous register-port reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage_reg", "u_reg_bridge.u_core_reset_sync.first_stage_reg"]
+reason = "asynchronous core reset into the core synchronizer, and into the bridge's reg_clk synchronizer that withdraws a request during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.port_write_reg", "u_reg_bridge.port_addr[*]_reg", "u_reg_bridge.port_wdata[*]_reg"]
+to = ["u_reg_bridge.command_write_reg", "u_reg_bridge.command_addr[*]_reg", "u_reg_bridge.command_wdata[*]_reg"]
+reason = "request fields load only while the port is idle and stay stable while cross_request is high; the core side loads them after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.answer[*]_reg"]
+to = ["u_reg_bridge.reg_rdata[*]_reg"]
+reason = "the answer stays stable while cross_ack is high; reg_rdata loads it only after the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_part*.csr_rdata"]
+to = ["u_reg_bridge.answer[*]_reg"]
+reason = "core_clk to core_clk: csr_rdata leaves a register of the partition clocked from its clk pin, which its timing view gives as a rising-edge arc from clk; the search takes the output of the hardened partition as unclocked"
+
 [[timing.port]]
 name = "core_clk"
 modes = ["func"]

@@ -74,6 +74,45 @@ foreach iterm [[$clock_pin getNet] getITerms] {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 80
 
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# The builder's upper levels and the wire repair can leave the buffer that drives a group of
+# registers tens of microns away, which breaks the clock slew limit at those pins (127 ps at TT
+# in run T6). Such a buffer is moved to the centre of its registers, so that the long wire is
+# driven into a single buffer input instead.
+set leaf_reach [expr {int(15.0 * $dbu)}]
+set moved 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set sink_x {}
+  set sink_y {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [$master isSequential] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sink_x $x
+      lappend sink_y $y
+    }
+  }
+  if { [llength $sink_x] == 0 } {
+    continue
+  }
+  set centre_x [expr {int([tcl::mathop::+ {*}$sink_x] / [llength $sink_x])}]
+  set centre_y [expr {int([tcl::mathop::+ {*}$sink_y] / [llength $sink_y])}]
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  if { abs($x - $centre_x) + abs($y - $centre_y) > $leaf_reach } {
+    $inst setLocation $centre_x $centre_y
+    incr moved
+  }
+}
+puts "Leaf buffers moved beside their registers: $moved"
+
 # PARTITION TRUNK
 # One buffer at the pin drives a trunk north through the west strip, with a repeater level
 # with each partition's clock pin. Each repeater feeds a tap buffer beside the pin, which
