@@ -56,11 +56,11 @@ scan-shift: fxm_part-scan vole_fxm-scan
 	grep ' FAIL (' $(SCAN_SHIFT)/moved_si.log | grep -q 'delayed by'
 
 # IDLE POWER
-# Both levels are simulated at gate level from their placed databases, and each partition is
-# analysed on its own database with its part of the top's activity.
-power-ratio: fxm_part-scan fxm_part-abstract vole_fxm-scan
-	python3 scripts/power_ratio.py --out $(BUILD)/power --part-database $(BUILD)/fxm_part/scan/scan.odb \
-	  --top-database $(BUILD)/vole_fxm/scan/scan.odb --part-views $(BUILD)/fxm_part/abstract
+# Both levels are simulated at gate level from their final databases, clock trees included, and
+# each partition is analysed on its own database with its part of the top's activity.
+power-ratio: fxm_part-final vole_fxm-final $(VOLE_PART_LEF) $(VOLE_PART_LIBS)
+	python3 scripts/power_ratio.py --out $(BUILD)/power --part-database $(BUILD)/fxm_part/final/final.odb \
+	  --top-database $(BUILD)/vole_fxm/final/final.odb --part-views $(VOLE_PART_VIEWS)
 
 # FLAT TIMING AND CLOCK DISTRIBUTION
 # Both levels are read flat in OpenSTA from each flow's final netlist and extracted SPEF, one

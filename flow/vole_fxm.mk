@@ -159,8 +159,15 @@ vole_fxm-eco: $(VOLE_DIR)/route/eco.odb
 $(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl
 	$(VOLE_ENV) INPUT=$< ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
 
+# THRESHOLD VOLTAGE SWAPS
+# The last setup, slew and hold misses are mended by flavour swaps alone, which keep the wires.
+.PHONY: vole_fxm-eco-vt
+vole_fxm-eco-vt: $(VOLE_DIR)/route/eco_vt.odb
+$(VOLE_DIR)/route/eco_vt.odb: $(VOLE_DIR)/route/eco.odb $(VOLE_FLOW)/eco_vt.tcl
+	$(VOLE_ENV) INPUT=$< $(VOLE_OPENROAD) -log $(@D)/eco_vt.log $(VOLE_FLOW)/eco_vt.tcl
+
 # FINAL DATABASE, DEF AND NETLIST
-$(VOLE_FINAL)/final.odb: $(VOLE_DIR)/route/eco.odb flow/common/final.tcl
+$(VOLE_FINAL)/final.odb: $(VOLE_DIR)/route/eco_vt.odb flow/common/final.tcl
 	mkdir -p $(@D)
 	$(VOLE_ENV) INPUT=$< OUTPUT_DIR=$(@D) $(VOLE_OPENROAD) -log $(@D)/final.log flow/common/final.tcl
 

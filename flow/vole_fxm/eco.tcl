@@ -24,8 +24,6 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 remove_fillers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
-global_route -start_incremental
 
 # Functional mode holds scan_en and test_mode by case analysis, so the flow never saw the slew
 # of their nets, nor the reset pins' path around the bypassed synchronizers that shift mode
@@ -60,32 +58,32 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# WIRES OF CHANGED NETS
-# A net that touches a new, moved or resized cell loses its wires, and the router rebuilds it.
-set changed_nets {}
+# CHANGED CELLS
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set changed_nets [$net getName] $net
-    }
+  if { ![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    incr changed_cells
   }
 }
-foreach net [dict values $changed_nets] {
+puts "ECO changed $changed_cells cells"
+
+# ROUTE AGAIN
+# Every signal net is routed again. An incremental route that kept the untouched nets' wires
+# ended in T7 with a broken port net (checkConnectivity on scan_in[19]) and a crash.
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO changed $changed_cells cells and [dict size $changed_nets] nets"
 global_connect
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco.rpt -verbose
 
 # DETAILED ROUTE
 set_thread_count $::env(ROUTE_THREADS)
@@ -103,6 +101,9 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $report_dir/antenna_eco.rpt
 
+# The database is written before the extraction below, which drops the router's patches
+write_db $report_dir/eco.odb
+
 # TIMING AFTER THE ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/eco_after.spef
@@ -113,5 +114,3 @@ puts "after the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
-
-write_db $report_dir/eco.odb

@@ -1,2 +1,3 @@
 read_db $::env(INPUT)
-write_verilog -remove_cells {TAPCELL*} $::env(OUTPUT)
+# Fill and decap cells have no logic, and a routed database holds thousands of them
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(OUTPUT)
