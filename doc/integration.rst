@@ -43,12 +43,30 @@ port counts from the mean reg_clk arrival in the same way. The insertion delay i
 is at most 600 ps by requirement, so that alignment is a delay of at most 600 ps after the
 ``core_clk`` pin.
 
-The latency per corner, with a table per partition and per SRAM macro, comes from
-``make clock-report`` on the routed flat design. That report has not been run, because the top
-is not routed yet, so the alignment delay cannot be given here. The part inside each partition
-is measured (``make fxm_part-report``): from the partition's ``clk`` pin its flops see 220.9 to
-277.0 ps at SS (mean 258.2 ps) and its SRAM clock pins 254.7 to 260.5 ps. The top's trunk to each
-partition comes on top of that.
+The latency per corner comes from ``make clock-report`` on the routed flat design (run T7), in
+build/flat/clock_latency.txt with a line for each of the 36 SRAMs. Arrivals are early and late
+with the SDC's 5% derates, in ps from the ``core_clk`` pin:
+
+=========  ==============  ==============  ==============  ==============
+corner     level           clock pin       sinks           inside
+=========  ==============  ==============  ==============  ==============
+SS         vole_fxm        --              368.2 to 496.4  --
+SS         u_part0         188.3 to 216.8  373.8 to 486.1  185.6 to 269.3
+SS         u_part1         219.2 to 252.0  404.8 to 521.3  185.5 to 269.3
+SS         u_part2         218.9 to 252.5  404.5 to 521.8  185.5 to 269.3
+SS         u_part3         228.2 to 262.6  413.7 to 531.9  185.5 to 269.3
+FF         vole_fxm        --              233.8 to 317.5  --
+FF         u_part0         114.1 to 130.6  230.5 to 305.1  116.4 to 174.4
+FF         u_part1         140.9 to 161.1  257.3 to 335.5  116.4 to 174.4
+FF         u_part2         148.2 to 170.0  264.5 to 344.5  116.4 to 174.4
+FF         u_part3         159.8 to 183.3  276.1 to 357.7  116.4 to 174.4
+=========  ==============  ==============  ==============  ==============
+
+The top's four SRAMs see 392.5 to 466.4 ps at SS and 252.2 to 295.1 ps at FF. Sign-off takes
+the mean core_clk arrival at the port registers as 427.8 ps at SS, 322.1 ps at TT and 262.1 ps
+at FF (run T6), which is the alignment delay that the PHY and framer clocks need. The skew
+across both levels is 112.0 ps at SS, over the 100 ps limit, because ``u_part0``'s clock pin is
+reached about 30 ps before the other three. That miss is open.
 
 ============================  =========================  ==========
 port                          budget outside the block   clock
@@ -85,33 +103,34 @@ Hand-off views
 The hand-off consists of these views of ``fxm_part`` and ``vole_fxm``, built by make from the
 repository:
 
-================================  ================================  =======================
+================================  ================================  ================================
 view                              fxm_part                          vole_fxm
-================================  ================================  =======================
-GDS                               ``fxm_part.gds``                  not built yet
-LEF abstract                      ``fxm_part.lef``                  not built yet
-Liberty, SS, TT and FF            ``fxm_part_slow.lib``,            not built yet
-                                  ``fxm_part_typical.lib``,
-                                  ``fxm_part_fast.lib``
-gate-level netlist                ``fxm_part.v``                    not built yet
-SDC                               ``fxm_part.sdc``                  not built yet
-SPEF, SS, TT and FF               ``fxm_part_slow.spef``,           not built yet
-                                  ``fxm_part_typical.spef``,
-                                  ``fxm_part_fast.spef``
-clock latency table               not built yet (flat design)       not built yet
-================================  ================================  =======================
+================================  ================================  ================================
+GDS                               ``fxm_part.gds``                  ``vole_fxm.gds``
+LEF abstract                      ``fxm_part.lef``                  ``vole_fxm.lef``
+Liberty, SS, TT and FF            ``fxm_part_slow.lib``,            ``vole_fxm_slow.lib``,
+                                  ``fxm_part_typical.lib``,         ``vole_fxm_typical.lib``,
+                                  ``fxm_part_fast.lib``             ``vole_fxm_fast.lib``
+gate-level netlist                ``fxm_part.v``                    ``vole_fxm.v``
+SDC                               ``fxm_part.sdc``                  ``vole_fxm.sdc``
+SPEF, SS, TT and FF               ``fxm_part_slow.spef``,           ``vole_fxm_slow.spef``,
+                                  ``fxm_part_typical.spef``,        ``vole_fxm_typical.spef``,
+                                  ``fxm_part_fast.spef``            ``vole_fxm_fast.spef``
+clock latency table               build/flat/clock_latency.txt, both levels, ``make clock-report``
+================================  ================================  ================================
 
-``make fxm_part-views`` writes the partition's views into build/fxm_part/views from the routed
-database. Note these points about them:
+``make fxm_part-views`` writes the partition's views into build/fxm_part/views and ``make
+vole_fxm-views`` the top's into build/vole_fxm/views, each Liberty file in a session of its own.
+Note these points about them:
 
 - The fakeram macros have no layout in the kit, so they are empty cells in the GDS, and a
-  layout check sees only their LEF pins.
-- The three SPEF files come from one set of RC rules, so they carry the same parasitics.
-- The views in build/fxm_part/views are those of run P4, whose whole sign-off run gave SIGNOFF
-  PASS ("Vole-FXM specification", section "Sign-off").
-
-The top has no view target yet. Its GDS, LEF, Liberty, netlist, SDC and SPEF, and the clock
-latency table of the flat design, are not built.
+  layout check sees only their LEF pins. The top's GDS holds the partition's GDS four times.
+- The three SPEF files of a level come from one set of RC rules, so they carry the same
+  parasitics. The top's SPEF ends at each partition pin, and each copy takes the partition's
+  SPEF at its instance path.
+- The partition's views are those of run P4, whose sign-off runs P4 and P5 gave SIGNOFF PASS.
+  The top's views are those of run T7, which is not signed off ("Vole-FXM specification",
+  section "Sign-off").
 
 Power
 -----
@@ -127,15 +146,16 @@ fakeram_256x64     4       6 mW        24 mW
 
 That is 152 mW, or 217 mA at 0.7 V, before standard-cell power. One partition drew 61.85 mW at
 TT on the workload run (first whole sign-off run), of which 55.05 mW is its eight SRAMs taken
-from their typical-only Liberty, so this figure is an estimate. The top's power has not been
-measured yet.
+from their typical-only Liberty, so this figure is an estimate. The whole block drew 296 mW on
+the same run at the top (run T6), 283 mW of it in macros, the partitions counted with their own
+run.
 
 The block takes 3% static IR drop from its bumps to its cells, 2.5% in the top and 0.5% in the
-partitions. The routed partition drops 0.48% on VDD and 0.36% on VSS (same run, an estimate on
-the same SRAM power), and the top's drop has not been measured yet. The block expects its
-bumps as signoff/vole_fxm.toml lists them in ``[power]``:
+partitions. The routed partition drops 0.48% on VDD and 0.36% on VSS, and the routed top 1.10%
+(7.7 mV, run T6), both estimates on the same SRAM power. The block expects its bumps as
+signoff/vole_fxm.toml lists them in ``[power]``:
 
-- 72 bumps of 16 um, 36 per rail, in nine rows 36.45 um apart. One row is over the south band's
-  SRAMs, and each partition has one over its SRAM row and one half a copy pitch below it.
+- 72 bumps of 16 um, 36 per rail, in nine rows. One row is over the south band's SRAMs, and each
+  partition has one over its SRAM row and one half a copy pitch (35.64 um) below it.
 - Along a row the rails alternate every 20 um, so each rail is fed on a grid of about 40 um.
 - Each bump feeds the two M9 straps of its rail under its pad, at points 2 um apart.

@@ -17,6 +17,9 @@ T2     vole_fxm  placement gate failed                  --        --        --  
 T3     vole_fxm  scan-stitched placement [3]_           +165.3    0         +9.9       --        --     2,964
 T4     vole_fxm  scan-stitched placement [5]_           +169.2    0         +9.9       --        --     2,846
 T5     vole_fxm  clock tree, global route [6]_          +5.3      0         +8.8       0         --     --
+P5     fxm_part  sign-off of P4's database [7]_         +1.9      0         +5.2       0         0      1,669
+T6     vole_fxm  routed, GDS, sign-off FAIL [4]_        -76.1     -3,211    -6.6       0         0      3,279
+T7     vole_fxm  routed, ECO, GDS, sign-off FAIL [8]_   -5.3      -5.3      +1.4       0         14,453 3,310
 =====  ========  =====================================  ========  ========  =========  ========  =====  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -25,10 +28,13 @@ T5     vole_fxm  clock tree, global route [6]_          +5.3      0         +8.8
 .. [6] from the T3 placement, before the leaf gates; slack after repair at global route with both
    corners in one session; detailed routing stopped in its second iteration with 3,515
    violations left
+.. [7] whole sign-off run after the assertion change in fxm_bank; SIGNOFF PASS, 29 checks
+.. [8] the ECO stages wrote their databases after an extraction, which dropped the router's
+   patches; the DRC markers and 4 shapes missing from the GDS come from that
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
 
 Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate"
-(T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "Testbench and
-model findings".
+(T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
+ECO and sign-off" (P5, T6, T7), "Testbench and model findings".

@@ -85,7 +85,8 @@ again, but no valid figure for the top::
     FAIL full vole_fxm_power_tb/u_bench/dut: 93.8% of pins annotated
 
 A negative power and a partition at 174 mW cannot be right, so the 0.59% ratio it printed is not
-taken. The cause was not found in this session. The top's own idle power fell from 2.44 mW (T3) to
+taken. The cause was found later and is given in the record "vole_fxm routing, ECO and
+sign-off", section "Power ratio". The top's own idle power fell from 2.44 mW (T3) to
 1.05 mW, which is the effect the leaf gates were added for; that figure is from the same run
 and carries the same doubt.
 

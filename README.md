@@ -7,42 +7,47 @@ payload grid to its ODU framer, with sigma-delta justification. The top level `v
 four copies of the hardened partition `fxm_part` and four 256x64 overhead SRAMs; each partition
 holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7 at 1.0 GHz.
 
-**Status: not signed off.** The partition `fxm_part` is routed and gives SIGNOFF PASS (run P4).
-The top level is placed with scan chains (run T4) and its clock tree was built on an earlier
-placement (run T5); its routing, GDS and whole sign-off run are open, so Vole-FXM as a whole is
-not signed off. The table says what has been measured and by which run; `runs/runs.rst` lists the runs.
+**Status: not signed off.** The partition `fxm_part` is routed and gives SIGNOFF PASS (runs P4 and
+P5). The top level is routed with its GDS and views (run T7), and its whole sign-off run is
+recorded in `runs/signoff.csv`, but it is not clean: two slew misses, one shift-mode reset path
+5.3 ps short, and four M2 shapes that the GDS lacks, besides 112 ps of clock skew across both
+levels at SS against 100 ps. Vole-FXM as a whole is therefore not signed off. The table says what
+has been measured and by which run; `runs/runs.rst` lists the runs and `signoff/pending` the open
+items.
 
-![fxm_part, routed (run P4)](runs/fxm_part_layout.png)
+![vole_fxm, routed (run T7)](runs/vole_fxm_layout.png)
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 28 checks, setup +1.9 ps at SS, hold +5.2 ps at FF | P4, `signoff run signoff/fxm_part.toml` |
-| SIGNOFF PASS, top | required | not run: the top is not routed | open |
+| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 29 checks, setup +1.9 ps at SS, hold +5.2 ps at FF | P5, `signoff run signoff/fxm_part.toml` |
+| SIGNOFF PASS, top | required | not clean: slew 364 ps on one pin (limit 320), shift-mode setup -5.3 ps on one reset path, 4 M2 shapes missing from the GDS; every other check passes | T7, `signoff run signoff/vole_fxm.toml` |
+| flat setup and hold, both levels, SS and FF | close | setup +72.5 ps (SS), hold +1.4 ps (FF), 0 unannotated drivers | T7, `make flat-timing` |
+| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 531.9 ps at SS | T7, `make clock-report` |
+| skew across both levels | at most 100 ps | 112.0 ps at SS (miss), 93.9 ps at FF | T7, `make clock-report` |
+| hold buffers | under 10% of cell area | 9.20% of both levels | T7, `make clock-report` |
 | partition cells | 24,000 planned | 10,863 | P4 synthesis |
-| top's own cells | 16,000 planned | 17,016 with leaf clock gates | T4 synthesis |
-| partition placed WNS at SS | no worse than -50 ps | +10.4 ps | P2 |
-| top placed WNS at SS | no worse than -50 ps | +169.2 ps, with the partition's routed views | T4 |
-| SLVT share | at most 35% | 5.9% partition (routed), 4.5% top (placed) | P4, T4 |
+| top's own cells | 16,000 planned | 17,016 at synthesis, 22,625 placed with tree, repair and hold buffers | T7 |
+| SLVT share | at most 35% | 5.9% partition, 4.2% top (routed) | P4, T7 |
 | partition utilization | 54% at start | 54% start, 59.2% routed | P4 |
-| partition clock | 600 ps insertion, 100 ps skew across both levels | 239 ps latency, 52 ps skew inside the partition | P4 |
-| partition hold buffers | under 10% of cell area | 9.2% | P4 |
-| partition IR drop | 0.5% | 0.47% (SRAM power from the typical Liberty, an estimate) | P4 |
-| flat timing, insertion and skew across both levels | see above | not measured: needs the routed top | open |
+| IR drop, top and partition | 2.5% and 0.5% | top 1.10% (T6), partition 0.47% (estimates on the SRAMs' stated power) | T6, P4 |
 | workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | `make bench` |
 | mutants, partition | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | P4 |
 | mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | `make bench` |
-| idle to full standard-cell power | at most 15% | partition 11.19% (P4 placement); top 19.49% before the leaf clock gates (T3), no valid figure since (T4 gave implausible full-load powers) | `make power-ratio` |
+| idle to full standard-cell power | at most 15% | partition 10.42% (P4 final database), top with partitions 10.97% (T7 final database); clock trees included | `make power-ratio` |
 | no unknown control output after reset | none | none in 400 cycles | `make xprop` |
 | scan shift through every chain | all chains | 4 of 4 partition, 21 of 21 top (partition chains through a one-flop stand-in at the top) | `make scan-shift` on placed databases |
 
 Open items with their figures stand in `signoff/pending`.
 
 The RTL is frozen at the commit that adds this line: from here an RTL change needs a reason
-from a report, a review or a failing test. The partition outline is 130.896 x 62.640 um (54% of
-the synthesized cell and macro area at the start) and the top outline 164.544 x 329.13 um, set by
-the partition stack and the pin edges; `doc/specification.rst` derives both.
+from a report, a review or a failing test. One change has been made since, to the holding
+register's assertion in `fxm_bank`, which sign-off's gate-level runs of the routed top fired
+before the first reset; the synthesized netlist is unchanged. The partition outline is 130.896 x
+62.640 um (54% of the synthesized cell and macro area at the start) and the top outline 164.544 x
+329.13 um, set by the partition stack, the pin edges and the track grid; `doc/specification.rst`
+derives both.
 
 ## Building
 
@@ -57,6 +62,11 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
     make fxm_part-placed-timing # partition: synthesis, floorplan, grid, placement, scan, placed timing
     make vole_fxm-placed-timing # top, on the partition's abstract
     make scan-shift             # scan shift simulation through every chain of both levels
+    make signoff THREADS=8      # both levels to GDS and hand-off views, the sign-off command on each,
+                                # then flat timing, clock report, scan shift, power ratio, four-state run
+    make vole_fxm-views         # top: tree, route, ECO, final database, GDS, SPEF, LEF, Liberty per corner
+    make flat-timing clock-report power-ratio
+                                # the project's own measurements on the routed flat design
 
 `build/` holds every result and is not committed.
 
