@@ -20,6 +20,7 @@ T5     vole_fxm  clock tree, global route [6]_          +5.3      0         +8.8
 P5     fxm_part  sign-off of P4's database [7]_         +1.9      0         +5.2       0         0      1,669
 T6     vole_fxm  routed, GDS, sign-off FAIL [4]_        -76.1     -3,211    -6.6       0         0      3,279
 T7     vole_fxm  routed, ECO, GDS, sign-off FAIL [8]_   -5.3      -5.3      +1.4       0         14,453 3,310
+T8     vole_fxm  ECO again, GDS; no sign-off run [9]_   +59.9     0         +1.4       0         --     --
 =====  ========  =====================================  ========  ========  =========  ========  =====  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -31,6 +32,9 @@ T7     vole_fxm  routed, ECO, GDS, sign-off FAIL [8]_   -5.3      -5.3      +1.4
 .. [7] whole sign-off run after the assertion change in fxm_bank; SIGNOFF PASS, 29 checks
 .. [8] the ECO stages wrote their databases after an extraction, which dropped the router's
    patches; the DRC markers and 4 shapes missing from the GDS come from that
+.. [9] the committed ECO stages from T7's routed database; slack from the flow's final report on
+   extracted parasitics (setup in shift mode at SS, hold in functional mode at FF), 2 slew pins
+   over the limit; sign-off, flat timing and the clock report were not run on it
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid

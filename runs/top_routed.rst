@@ -197,4 +197,9 @@ The layout misses have one cause. Both ECO stages of T7 wrote their database aft
 extraction in the same session, and extraction drops the router's patches: T6's DEF holds
 31,093 patch rectangles and T7's none. The committed ECO stage writes its database before the
 closing extraction, and the swap stage reads that stage's SPEF instead of extracting. Run T8
-is that flow from T7's routed database; its result was not in when this record was written.
+is that flow from T7's routed database. Its detailed route ended with 0 violations, its DEF holds
+31,404 patch rectangles again, and the swap stage, now with shift mode's reset paths in its
+setup search, made 31 cells faster and 4 slower. The flow's final report reads setup +72.5 ps
+(func) and +59.9 ps (shift) at SS, hold +1.4 ps at FF, and the same two slew pins over the
+limit. T8 was not run through sign-off, flat timing or the clock report, so the T7 figures above
+stand as the recorded ones.
