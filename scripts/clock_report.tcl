@@ -167,6 +167,16 @@ foreach level [concat $design $partitions] {
   puts $handle [format "%-10s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $level $pin_min $pin_max $sinks_min $sinks_max \
     [expr {$sinks_min - $pin_min}] [expr {$sinks_max - $pin_max}]]
 }
+# Skew is read from the late arrivals alone, so their range at each level is listed too.
+puts $handle ""
+puts $handle [format "%-10s %17s" level "late arrival at sinks"]
+puts $handle [format "%-10s %8s %8s %8s" "" min max spread]
+foreach level [concat $design $partitions] {
+  if { [dict exists $latencies late,$level] } {
+    lassign [range_of [dict get $latencies late,$level]] late_min late_max
+    puts $handle [format "%-10s %8.1f %8.1f %8.1f" $level $late_min $late_max [expr {$late_max - $late_min}]]
+  }
+}
 puts $handle ""
 puts $handle [format "%-56s %8s %8s" "SRAM" min max]
 foreach row [lsort -index 0 $sram_rows] {

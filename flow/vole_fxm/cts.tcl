@@ -19,6 +19,11 @@ set tap_offset 1.5
 set delay_stage_ps 26.0                 ;# one delay buffer at the slow corner
 set balance_rounds 4
 set leaf_quantile 0.9                   ;# leaves later than this one keep their latency
+# At placement estimates the trunk's long wires read faster than routed ones: in run T7 the copy
+# behind three 71 um trunk wires was clocked 35 ps later than estimated, the copy behind one
+# 2 ps later, while the register leaves kept their estimates within 10 ps. Each copy's path
+# now has three long wires, so the taps aim this much below the partition target.
+set trunk_route_allowance 35.0
 
 # CLOCK WIRE MODEL
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M7.
@@ -114,9 +119,13 @@ foreach net [$block getNets] {
 puts "Leaf buffers moved beside their registers: $moved"
 
 # PARTITION TRUNK
-# One buffer at the pin drives a trunk north through the west strip, with a repeater level
-# with each partition's clock pin. Each repeater feeds a tap buffer beside the pin, which
-# carries the partition's clock pin load.
+# The four partition pins stand one copy pitch apart on the partitions' west edges. A buffer
+# at the clock pin drives a binary trunk up the west strip: a centre buffer midway between the
+# middle two pins, two branch buffers midway between the lower and the upper pair, and a tap
+# buffer beside each pin, which carries the partition's clock pin load. Every pin thus sits
+# behind the same cells and the same wire lengths. A chain with one repeater a copy (run T7)
+# reached the lowest copy first: 110 to 231 ps before balancing at placement estimates, and
+# after routing the balanced chain still clocked u_part0 30 to 46 ps before the other copies.
 proc add_clock_buffer { master_name name input_net x y } {
   global db block
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
@@ -129,15 +138,39 @@ proc add_clock_buffer { master_name name input_net x y } {
   return $net
 }
 
-set trunk_net [add_clock_buffer $trunk_buffer clkbuf_trunk_head [$clock_pin getNet] \
-  [expr {$port_x + 4 * $dbu}] $row_y]
-set index 0
+if { [llength $partition_clock_pins] != 4 } {
+  puts "Error: the trunk is built for four partition clock pins, found [llength $partition_clock_pins]"
+  exit 1
+}
+set pin_ys {}
+set pin_xs {}
 foreach iterm $partition_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set trunk_net [add_clock_buffer $trunk_buffer clkbuf_trunk_$index $trunk_net \
-    [expr {$pin_x - int($trunk_offset * $dbu)}] $pin_y]
-  set tap_net [add_clock_buffer $tap_buffer clkbuf_tap_$index $trunk_net \
-    [expr {$pin_x - int($tap_offset * $dbu)}] $pin_y]
+  lappend pin_xs $pin_x
+  lappend pin_ys $pin_y
+}
+if { [llength [lsort -unique $pin_xs]] != 1 } {
+  puts "Error: the partition clock pins do not stand in one column: $pin_xs"
+  exit 1
+}
+set trunk_x [expr {[lindex $pin_xs 0] - int($trunk_offset * $dbu)}]
+set tap_x [expr {[lindex $pin_xs 0] - int($tap_offset * $dbu)}]
+proc midway { a b } {
+  return [expr {($a + $b) / 2}]
+}
+set head_net [add_clock_buffer $trunk_buffer clkbuf_trunk_head [$clock_pin getNet] \
+  [expr {$port_x + 4 * $dbu}] $row_y]
+# The clock pin lies at the foot of the strip, so a feed repeater halves the wire to the centre.
+set centre_y [midway [lindex $pin_ys 1] [lindex $pin_ys 2]]
+set feed_net [add_clock_buffer $trunk_buffer clkbuf_trunk_feed $head_net $trunk_x [midway $row_y $centre_y]]
+set centre_net [add_clock_buffer $trunk_buffer clkbuf_trunk_0 $feed_net $trunk_x $centre_y]
+set branch_nets [list \
+  [add_clock_buffer $trunk_buffer clkbuf_trunk_1 $centre_net $trunk_x [midway [lindex $pin_ys 0] [lindex $pin_ys 1]]] \
+  [add_clock_buffer $trunk_buffer clkbuf_trunk_2 $centre_net $trunk_x [midway [lindex $pin_ys 2] [lindex $pin_ys 3]]]]
+set index 0
+foreach iterm $partition_clock_pins pin_y $pin_ys {
+  set tap_net [add_clock_buffer $tap_buffer clkbuf_tap_$index [lindex $branch_nets [expr {$index / 2}]] \
+    $tap_x $pin_y]
   $iterm connect $tap_net
   incr index
 }
@@ -196,7 +229,16 @@ global_connect
 # tap and leaf buffers. Leaves already later than the target keep their latency.
 set_propagated_clock [all_clocks]
 lassign [view_clock_tree_path $::env(PART_VIEWS)/${partition}_slow.lib] internal_min internal_max
-set internal_mid [expr {($internal_min + $internal_max) / 2.0}]
+# The view's figures carry no derate, while the arrivals here carry the SDC's late cell and net
+# derate, as the flat clock report does.
+set handle [open $::env(SDC_FILE)]
+set sdc_text [read $handle]
+close $handle
+if { ![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay$} $sdc_text -> late_derate] } {
+  puts "Error: no late cell derate found in $::env(SDC_FILE)"
+  exit 1
+}
+set internal_mid [expr {$late_derate * ($internal_min + $internal_max) / 2.0}]
 puts [format "Partition internal latency from its view: %.1f to %.1f ps" $internal_min $internal_max]
 
 proc get_pin_iterm { pin_name } {
@@ -318,16 +360,25 @@ for { set round 0 } { $round < $balance_rounds } { incr round } {
   set means [lsort -real [lmap {name sinks} $groups {mean [lmap sink $sinks {lindex $sink 1}]}]]
   if { $partition_target eq "" } {
     set late_leaf [lindex $means [expr {int($leaf_quantile * ([llength $means] - 1))}]]
-    set partition_target [expr {max([tcl::mathfunc::max {*}[dict values $taps]], $late_leaf - $internal_mid)}]
+    # In routed terms: the taps arrive the allowance later than estimated.
+    set partition_target [expr {max([tcl::mathfunc::max {*}[dict values $taps]] + $trunk_route_allowance,
+                                    $late_leaf - $internal_mid)}]
   }
   set register_target [expr {$partition_target + $internal_mid}]
-  puts [format "Round %d: partition pins %s ps, target %.1f; leaves %.1f to %.1f ps, target %.1f" $round \
-    [join [lmap value [dict values $taps] {format %.1f $value}] " "] $partition_target \
+  puts [format "Round %d: partition pins %s ps, target %.1f, taps aim at %.1f; leaves %.1f to %.1f ps, target %.1f" \
+    $round [join [lmap value [dict values $taps] {format %.1f $value}] " "] $partition_target \
+    [expr {$partition_target - $trunk_route_allowance}] \
     [lindex $means 0] [lindex $means end] $register_target]
 
-  set added 0
+  # Delay common to the four copies goes ahead of the centre buffer, and each tap takes only
+  # what is left of its own deficit.
+  set tap_target [expr {$partition_target - $trunk_route_allowance}]
+  set added [stage_count [expr {$tap_target - [tcl::mathfunc::max {*}[dict values $taps]]}]]
+  if { $added > 0 } {
+    delay_pins clkbuf_trunk_0/A $added
+  }
   dict for {name latency} $taps {
-    set count [stage_count [expr {$partition_target - $latency}]]
+    set count [stage_count [expr {$tap_target - $latency - $added * $delay_stage_ps}]]
     if { $count > 0 } {
       delay_pins $name/A $count
       incr added $count

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/setup.tcl
+source flow/vole_fxm/clock_sinks.tcl
 set report_dir $::env(VOLE_DIR)/route
 set block [ord::get_db_block]
 
@@ -15,6 +16,7 @@ puts "before the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
+report_clock_arrivals
 
 # CELLS BEFORE THE REPAIR
 set placed [dict create]
@@ -30,7 +32,10 @@ remove_fillers
 # times against the same 1 ns bound. Both enables are left free for the slew and setup repair.
 set enables [get_ports {scan_en test_mode}]
 unset_case_analysis $enables
-repair_design -slew_margin 10
+# The whole design is routed again below, and in run T8 nets that cross the partition stack
+# came out of that route up to 70 ps slower at SS than the extracted routes that this repair
+# reads (two pins stayed over the limit at sign-off with a 10% margin).
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_case_analysis 0 $enables
 
@@ -114,3 +119,4 @@ puts "after the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
+report_clock_arrivals

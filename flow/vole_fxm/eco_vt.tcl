@@ -122,6 +122,52 @@ foreach pair [lsort -unique $hold_cells] {
 }
 puts "hold cells [llength [lsort -unique $hold_cells]], with setup slack to spare [llength $slower]"
 
+# A hold miss whose launching register is already the slowest flavour (run T9: -6.0 ps at FF on
+# one scan path, after the ECO route) is mended at the clock: the leaf buffer of its launching
+# register one flavour slower, that of its capturing register one flavour faster, and the
+# capturing register one flavour slower. A leaf buffer serves a dozen registers, so the new
+# databases are judged by the final report and by flat timing in fresh sessions.
+proc clock_driver { pin } {
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    return NULL
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    return NULL
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    return NULL
+  }
+  return $inst
+}
+set leaf_slower {}
+set leaf_faster {}
+set capture_slower {}
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set on_path [lmap pair [path_outputs $path] {lindex $pair 0}]
+  set slowed [lmap inst $on_path {expr {[lsearch -exact $slower $inst] >= 0 &&
+    ![string match *_R [[$inst getMaster] getName]] ? $inst : [continue]}}]
+  if { [llength $slowed] > 0 } {
+    puts "hold miss at [get_full_name $end]: a cell on the path is made slower"
+    continue
+  }
+  set launch_leaf [clock_driver [get_pins -of_objects [get_cells -of_objects $start] -filter "name == CLK"]]
+  set capture [get_cells -of_objects $end]
+  set capture_leaf [clock_driver [get_pins -of_objects $capture -filter "name == CLK"]]
+  if { $launch_leaf eq "NULL" || $capture_leaf eq "NULL" || $launch_leaf eq $capture_leaf } {
+    puts "hold miss at [get_full_name $end]: no separate leaf buffers to change"
+    continue
+  }
+  lappend leaf_slower $launch_leaf
+  lappend leaf_faster $capture_leaf
+  lappend capture_slower [sta::sta_to_db_inst $capture]
+  puts "hold miss at [get_full_name $end]: leaf buffers [$launch_leaf getName] slower, [$capture_leaf getName] faster"
+}
+
 # SWAPS
 set made_faster 0
 foreach inst $faster {
@@ -132,5 +178,18 @@ foreach inst $slower {
   incr made_slower [swap_flavour $inst -1]
 }
 puts "setup cells $setup_cells, slew and setup cells made faster $made_faster, hold cells made slower $made_slower"
+set leaf_changes 0
+foreach inst [lsort -unique $leaf_slower] {
+  incr leaf_changes [swap_flavour $inst -1]
+}
+foreach inst [lsort -unique $leaf_faster] {
+  incr leaf_changes [swap_flavour $inst 1]
+}
+foreach inst [lsort -unique $capture_slower] {
+  if { [lsearch -exact $slower $inst] < 0 } {
+    incr leaf_changes [swap_flavour $inst -1]
+  }
+}
+puts "hold misses mended at the clock: $leaf_changes flavour changes"
 
 write_db $report_dir/eco_vt.odb

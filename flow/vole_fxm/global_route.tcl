@@ -15,7 +15,13 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTED PARASITICS
 global_route -start_incremental
-repair_design
+# Functional mode holds scan_en and test_mode by case analysis, which would hide their nets from
+# the slew repair. The margin covers the change from global to detailed routes: in run T8 the
+# detailed routes of nets that cross the partition stack came out up to 70 ps slower at SS.
+set enables [get_ports {scan_en test_mode}]
+unset_case_analysis $enables
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 $enables
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0
 detailed_placement
