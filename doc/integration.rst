@@ -43,30 +43,30 @@ port counts from the mean reg_clk arrival in the same way. The insertion delay i
 is at most 600 ps by requirement, so that alignment is a delay of at most 600 ps after the
 ``core_clk`` pin.
 
-The latency per corner comes from ``make clock-report`` on the routed flat design (run T7), in
+The latency per corner comes from ``make clock-report`` on the routed flat design (run T10), in
 build/flat/clock_latency.txt with a line for each of the 36 SRAMs. Arrivals are early and late
 with the SDC's 5% derates, in ps from the ``core_clk`` pin:
 
 =========  ==============  ==============  ==============  ==============
 corner     level           clock pin       sinks           inside
 =========  ==============  ==============  ==============  ==============
-SS         vole_fxm        --              368.2 to 496.4  --
-SS         u_part0         188.3 to 216.8  373.8 to 486.1  185.6 to 269.3
-SS         u_part1         219.2 to 252.0  404.8 to 521.3  185.5 to 269.3
-SS         u_part2         218.9 to 252.5  404.5 to 521.8  185.5 to 269.3
-SS         u_part3         228.2 to 262.6  413.7 to 531.9  185.5 to 269.3
-FF         vole_fxm        --              233.8 to 317.5  --
-FF         u_part0         114.1 to 130.6  230.5 to 305.1  116.4 to 174.4
-FF         u_part1         140.9 to 161.1  257.3 to 335.5  116.4 to 174.4
-FF         u_part2         148.2 to 170.0  264.5 to 344.5  116.4 to 174.4
-FF         u_part3         159.8 to 183.3  276.1 to 357.7  116.4 to 174.4
+SS         vole_fxm        --              409.6 to 531.4  --
+SS         u_part0         230.6 to 264.0  416.5 to 533.8  186.0 to 269.8
+SS         u_part1         229.8 to 263.0  415.7 to 532.8  185.9 to 269.8
+SS         u_part2         224.2 to 257.4  410.0 to 527.0  185.8 to 269.6
+SS         u_part3         222.9 to 255.8  408.6 to 525.4  185.7 to 269.6
+FF         vole_fxm        --              248.6 to 341.6  --
+FF         u_part0         161.1 to 184.4  277.7 to 359.1  116.6 to 174.7
+FF         u_part1         160.3 to 183.4  276.9 to 358.1  116.6 to 174.7
+FF         u_part2         156.8 to 179.8  273.4 to 354.4  116.5 to 174.6
+FF         u_part3         155.7 to 178.4  272.2 to 352.9  116.5 to 174.6
 =========  ==============  ==============  ==============  ==============
 
-The top's four SRAMs see 392.5 to 466.4 ps at SS and 252.2 to 295.1 ps at FF. Sign-off takes
-the mean core_clk arrival at the port registers as 427.8 ps at SS, 322.1 ps at TT and 262.1 ps
-at FF (run T6), which is the alignment delay that the PHY and framer clocks need. The skew
-across both levels is 112.0 ps at SS, over the 100 ps limit, because ``u_part0``'s clock pin is
-reached about 30 ps before the other three. That miss is open.
+The top's four SRAMs see 419.7 to 486.8 ps at SS and 263.3 to 307.5 ps at FF. The skew across
+both levels, read from the late arrivals, is 67.8 ps at SS and 77.3 ps at FF (limit 100 ps); the
+largest insertion is 533.8 ps at SS. Sign-off takes the mean core_clk arrival at the port
+registers as the alignment delay that the PHY and framer clocks need; run T6 gave 427.8 ps at
+SS, 322.1 ps at TT and 262.1 ps at FF, and that figure has not been read again from T10.
 
 ============================  =========================  ==========
 port                          budget outside the block   clock
@@ -128,8 +128,8 @@ Note these points about them:
 - The three SPEF files of a level come from one set of RC rules, so they carry the same
   parasitics. The top's SPEF ends at each partition pin, and each copy takes the partition's
   SPEF at its instance path.
-- The partition's views are those of run P4, whose sign-off runs P4 and P5 gave SIGNOFF PASS.
-  The top's views are those of run T7, which is not signed off ("Vole-FXM specification",
+- The partition's views are those of run P4, whose sign-off runs P4, P5 and P6 gave SIGNOFF PASS.
+  The top's views are those of run T10, which gives SIGNOFF PASS ("Vole-FXM specification",
   section "Sign-off").
 
 Power

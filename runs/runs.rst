@@ -20,7 +20,10 @@ T5     vole_fxm  clock tree, global route [6]_          +5.3      0         +8.8
 P5     fxm_part  sign-off of P4's database [7]_         +1.9      0         +5.2       0         0      1,669
 T6     vole_fxm  routed, GDS, sign-off FAIL [4]_        -76.1     -3,211    -6.6       0         0      3,279
 T7     vole_fxm  routed, ECO, GDS, sign-off FAIL [8]_   -5.3      -5.3      +1.4       0         14,453 3,310
-T8     vole_fxm  ECO again, GDS; no sign-off run [9]_   +59.9     0         +1.4       0         --     --
+T8     vole_fxm  ECO again, GDS, sign-off FAIL [9]_     +50.5     0         +1.4       0         0      3,310
+P6     fxm_part  sign-off of P4's database [10]_        +1.9      0         +5.2       0         0      1,669
+T9     vole_fxm  binary trunk, routed, ECO [11]_        +65.2     0         -6.0       0         --     3,318
+T10    vole_fxm  GDS, SIGNOFF PASS [12]_                +41.7     0         +0.9       0         0      3,318
 =====  ========  =====================================  ========  ========  =========  ========  =====  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -32,13 +35,22 @@ T8     vole_fxm  ECO again, GDS; no sign-off run [9]_   +59.9     0         +1.4
 .. [7] whole sign-off run after the assertion change in fxm_bank; SIGNOFF PASS, 29 checks
 .. [8] the ECO stages wrote their databases after an extraction, which dropped the router's
    patches; the DRC markers and 4 shapes missing from the GDS come from that
-.. [9] the committed ECO stages from T7's routed database; slack from the flow's final report on
-   extracted parasitics (setup in shift mode at SS, hold in functional mode at FF), 2 slew pins
-   over the limit; sign-off, flat timing and the clock report were not run on it
+.. [9] the committed ECO stages from T7's routed database; whole sign-off run: DRC, LVS and
+   routing rules clean, 2 slew pins over the limit; its levels item failed because the
+   partition's sign-off folder had been emptied (P6 reran it), which also left the partitions'
+   power out of its power figure
+.. [10] whole sign-off run again on P4's database, after its report folder had been emptied by
+   a stray run; SIGNOFF PASS, 29 checks, the same figures as P5
+.. [11] from T4's scan placement: a binary clock trunk to the partition pins, the slew repairs
+   with margins; slack and hold from flat timing (``make flat-timing``), skew 67.8 ps at SS;
+   its sign-off run was stopped once hold at FF (-6.0 ps, one scan path) had failed
+.. [12] T9's ECO database through the threshold-voltage swap stage again, which now also mends
+   a hold miss at the clock leaves (3 flavour changes); whole sign-off run: SIGNOFF PASS,
+   29 checks; slack is sign-off's worst over both modes and all corners
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
 
 Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate"
 (T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
-ECO and sign-off" (P5, T6, T7), "Testbench and model findings".
+ECO and sign-off" (P5, T6 to T10, P6), "Testbench and model findings".

@@ -15,16 +15,16 @@ fxm_part,wire_length_um,104724
 vole_fxm,bench_blocks_per_kcycle,1562
 vole_fxm,bench_full_load_from_ns,16427
 vole_fxm,bench_full_load_to_ns,22207
-vole_fxm,cell_area_um2,3310.37
+vole_fxm,cell_area_um2,3318.38
 vole_fxm,core_area_um2,53092.7
 vole_fxm,die_area_um2,54156.4
 vole_fxm,excepted_endpoints,1372
 vole_fxm,exceptions,10
-vole_fxm,hold_slack_ns,0.001436
+vole_fxm,hold_slack_ns,0.000936
 vole_fxm,max_delays_ns,1
 vole_fxm,period_ns,1
-vole_fxm,power_mw,296.171
-vole_fxm,setup_slack_ns,-0.005322
+vole_fxm,power_mw,296.214
+vole_fxm,setup_slack_ns,0.041659
 vole_fxm,synth_cells,17016
 vole_fxm,timed_endpoints,21006
-vole_fxm,wire_length_um,326128
+vole_fxm,wire_length_um,327956

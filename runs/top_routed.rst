@@ -203,3 +203,116 @@ setup search, made 31 cells faster and 4 slower. The flow's final report reads s
 (func) and +59.9 ps (shift) at SS, hold +1.4 ps at FF, and the same two slew pins over the
 limit. T8 was not run through sign-off, flat timing or the clock report, so the T7 figures above
 stand as the recorded ones.
+
+Sign-off of T8 and P6
+---------------------
+
+The whole run on T8 (``signoff run signoff/vole_fxm.toml --record``) found DRC, LVS and the
+routing rules clean: the four pending rows of T7's layout misses and the shift-mode setup row
+failed only as "nothing fails under the pending row". Setup is +50.5 ps and hold +1.4 ps over
+both modes and all corners. Two misses were left::
+
+    electrical slew/func/SS: 2 pins over; worst place4794/A 0.3639 ns (at most 0.32), place4482/Y 0.3352 ns
+    levels fxm_part: no run of its own has judged this GDS
+
+The second had a cause of our own: a dry run of ``make -n signoff`` executes its recipe, since the
+recipe calls ``$(MAKE)``, and so started a partition sign-off run that emptied the partition's
+report folder before it was stopped. The same absence took the partitions out of T8's power
+figure (48.7 mW, against 296.2 mW in T7 with the partitions' 61.9 mW each), so that figure is not
+taken. Run P6 is the partition's whole sign-off run again on P4's database: SIGNOFF PASS,
+29 checks, setup +1.9 ps at SS, hold +5.2 ps at FF, as in P5.
+
+The slew pins drive partition inputs across the stack: place4482 (BUFx2) drives ``csr_addr[4]``
+of three partitions, and place4795 drives a 1-fanout net into place4794. In T8's ECO log the
+extracted routes before the ECO had 54 slew misses, which the repair mended; the full reroute
+then left other nets of the same kind 35 to 70 ps over the limit (place4482/Y at 390.5 ps in the
+ECO's own extraction). The repairs now carry margins: 20% at global route, with the scan and
+test enables free so that their nets are seen, and 30% in the ECO ahead of the reroute.
+
+Clock trunk (T9)
+----------------
+
+T7 and T8 clocked the partitions from a chain with one repeater a copy. At placement estimates
+it reached the pins at 110, 153, 196 and 231 ps, and delay buffers at the lower three taps
+balanced them to 215 to 231 ps. Routed, the late arrivals at the pins were 216.8, 252.0, 252.5
+and 262.6 ps at SS: u_part0, behind one trunk wire, arrived 2 ps later than estimated and
+u_part3, behind four, 35 ps later. With the partitions' internal late spread of 56.7 ps and the
+top's own sinks at 420.0 to 496.4 ps, the skew across both levels was 112.0 ps.
+
+The tree stage now builds a binary trunk (see "Vole-FXM specification", section "Clock
+distribution"): feed, centre, branch and tap buffers, with the same cells and wire lengths to
+each pin. It aims the taps 35 ps below the latency at which the partitions are balanced against
+the top's registers, and reads the partition view's internal latency with the SDC's late derate.
+Its log (tree.log)::
+
+    Round 0: partition pins 221.7 221.7 221.7 221.7 ps, target 256.7, taps aim at 221.7; leaves 355.8 to 466.6 ps, target 491.4
+    Round 3: partition pins 217.7 217.7 217.7 217.7 ps, target 256.7, taps aim at 221.7; leaves 472.2 to 502.0 ps, target 491.4
+
+Run T9 is that tree from T4's scan placement, with the slew margins above: global route 0
+overflow, setup +33.4 ps there; detailed route 0 violations in 46 minutes at 8 threads; ECO
+with the full reroute. The stage log of the post-tree repair (cts.log) was overwritten by a
+stray rebuild that was stopped; tree.log and every later log are kept. Routed, the partition pins
+arrive at 255.6 to 263.8 ps at SS (``make vole_fxm-report``), within 1 ps of the aim. Flat
+timing and the clock report on T9's final database:
+
+====================  =============  =============
+T9, flat              SS             FF
+====================  =============  =============
+setup WNS             +65.2 ps       +330.1 ps
+hold WNS              +23.5 ps       -6.0 ps
+insertion delay       533.8 ps       359.1 ps
+skew                  67.8 ps        77.3 ps
+hold buffers          9.07%          9.07%
+====================  =============  =============
+
+T9's sign-off run was stopped before drc, mutants and levels had run. Of the checks that ran,
+electrical (no slew pin over), clocks, crossings, IR, power, gate-level simulation, equivalence,
+bench and coverage passed; lvs, routing and electrical failed only on the pending rows that
+T8 had left with nothing under them (since removed); and slack failed hold at FF in both modes on
+one endpoint::
+
+    fail hold/func/FF: -0.006002 ns (at least 0), u_reg_bridge.pad_pattern[36]_reg/QN to u_phy_rx.block[3]_reg/SI; 1 of 9838 endpoints miss
+
+The path is a scan stitch with 0.6 ps of wire. Its launching register is already RVT, so the
+swap stage could not slow it. The launch clock (core_clk_regs tree, 263.8 ps at FF) is 38 ps
+ahead of the capture clock (gated pipeline tree, 301.7 ps). Trials on a copy of the final netlist
+in flat timing at FF: the capturing register one flavour slower gave -4.0 ps; the launching
+register's leaf buffer one flavour slower as well, -1.2 ps; the capturing register's leaf buffer
+one flavour faster as well, +0.9 ps, with setup at SS unchanged (+65.2 ps).
+
+Sign-off of T10
+---------------
+
+The swap stage now holds those three changes as a rule: for a hold miss whose path has no cell
+left to slow, the launching register's leaf buffer goes one flavour slower, the capturing
+register's leaf buffer one faster and the capturing register one slower. Run T10 is T9's ECO
+database through that stage again (the log lists the one path and its two leaf buffers; the
+other three hold paths in its search were left to the data-path swaps), then final, GDS and
+views. The whole run (``signoff run signoff/vole_fxm.toml -j 8 --record``) gave SIGNOFF PASS
+vole_fxm with 29 checks, the partition's run P6 judging its GDS. Its figures are in
+runs/signoff.csv:
+
+=================================  =================================================================
+item                               T10
+=================================  =================================================================
+setup, worst                       +41.7 ps at SS in shift mode (core_rst_n to a register bridge
+                                   register); +65.2 ps at SS in functional mode
+hold, worst                        +0.9 ps at FF, the scan path above; +25.8 ps at SS
+slew                               0 pins over; worst place4794/A 307.5 ps at SS (limit 320)
+clocks                             clock slew 31.1 ps at TT (limit 60), core_clk port skew
+                                   23.1 ps at SS (limit 50)
+DRC, LVS, routing                  0 violations in the judged rules, 0 shapes missing from the
+                                   GDS, 0 opens and 0 shorts of 24,434 signal nets
+IR drop                            1.10% VDD, 0.90% VSS (estimate)
+power                              296.2 mW at TT on the workload (the partitions' share from P6)
+mutants, coverage                  29 of 30 and 16 of 20 control; lines 99.4%, branches 97.6%
+cells, area                        22,659 placed standard cells without taps and fill, 3,318.4 um2;
+                                   SLVT 987 cells, 4.4%
+=================================  =================================================================
+
+Flat timing on T10 (``make flat-timing``): setup +65.2 ps at SS, hold +0.9 ps at FF, boundary
+hold at least +15.5 ps at FF. Clock report (``make clock-report``): insertion 533.8 ps at SS,
+skew 67.8 ps at SS and 77.3 ps at FF, hold buffers 9.07% of the cell area of both levels.
+
+Left thin: hold at FF is +0.9 ps on one scan path in both levels' sign-off and in flat timing;
+the partition's own margin stays +5.2 ps. The ECO still routes every signal net again.

@@ -7,31 +7,30 @@ payload grid to its ODU framer, with sigma-delta justification. The top level `v
 four copies of the hardened partition `fxm_part` and four 256x64 overhead SRAMs; each partition
 holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7 at 1.0 GHz.
 
-**Status: not signed off.** The partition `fxm_part` is routed and gives SIGNOFF PASS (runs P4 and
-P5). The top level is routed with its GDS and views (run T7), and its whole sign-off run is
-recorded in `runs/signoff.csv`, but it is not clean: two slew misses, one shift-mode reset path
-5.3 ps short, and four M2 shapes that the GDS lacks, besides 112 ps of clock skew across both
-levels at SS against 100 ps. Vole-FXM as a whole is therefore not signed off. The table says what
-has been measured and by which run; `runs/runs.rst` lists the runs and `signoff/pending` the open
-items.
+**Status: both levels give SIGNOFF PASS.** The partition `fxm_part` passes on run P6 (29 checks,
+on the database of P4) and the top level `vole_fxm` with its four partition copies on run T10
+(29 checks). The project's own measurements on the routed flat design pass as well: flat setup
+and hold at SS and FF, insertion delay, skew across both levels and hold-buffer share. The
+thinnest margin is hold at FF, +0.9 ps on one scan path of the top. The table says what has been
+measured and by which run; `runs/runs.rst` lists the runs and `signoff/pending` the open items.
 
-![vole_fxm, routed (run T7)](runs/vole_fxm_layout.png)
+![vole_fxm, routed (run T10)](runs/vole_fxm_layout.png)
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 29 checks, setup +1.9 ps at SS, hold +5.2 ps at FF | P5, `signoff run signoff/fxm_part.toml` |
-| SIGNOFF PASS, top | required | not clean: slew 364 ps on one pin (limit 320), shift-mode setup -5.3 ps on one reset path, 4 M2 shapes missing from the GDS; every other check passes | T7, `signoff run signoff/vole_fxm.toml` |
-| flat setup and hold, both levels, SS and FF | close | setup +72.5 ps (SS), hold +1.4 ps (FF), 0 unannotated drivers | T7, `make flat-timing` |
-| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 531.9 ps at SS | T7, `make clock-report` |
-| skew across both levels | at most 100 ps | 112.0 ps at SS (miss), 93.9 ps at FF | T7, `make clock-report` |
-| hold buffers | under 10% of cell area | 9.20% of both levels | T7, `make clock-report` |
+| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 29 checks, setup +1.9 ps at SS, hold +5.2 ps at FF | P6, `signoff run signoff/fxm_part.toml` |
+| SIGNOFF PASS, top | required | PASS, 29 checks, setup +41.7 ps (shift, SS), hold +0.9 ps (FF), 0 slew pins over, DRC and LVS clean | T10, `signoff run signoff/vole_fxm.toml` |
+| flat setup and hold, both levels, SS and FF | close | setup +65.2 ps (SS), hold +0.9 ps (FF), 0 unannotated drivers | T10, `make flat-timing` |
+| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 533.8 ps at SS | T10, `make clock-report` |
+| skew across both levels | at most 100 ps | 67.8 ps at SS, 77.3 ps at FF | T10, `make clock-report` |
+| hold buffers | under 10% of cell area | 9.07% of both levels | T10, `make clock-report` |
 | partition cells | 24,000 planned | 10,863 | P4 synthesis |
-| top's own cells | 16,000 planned | 17,016 at synthesis, 22,625 placed with tree, repair and hold buffers | T7 |
-| SLVT share | at most 35% | 5.9% partition, 4.2% top (routed) | P4, T7 |
+| top's own cells | 16,000 planned | 17,016 at synthesis, 22,659 placed with tree, repair and hold buffers | T10 |
+| SLVT share | at most 35% | 5.9% partition, 4.4% top (routed) | P4, T10 |
 | partition utilization | 54% at start | 54% start, 59.2% routed | P4 |
-| IR drop, top and partition | 2.5% and 0.5% | top 1.10% (T6), partition 0.47% (estimates on the SRAMs' stated power) | T6, P4 |
+| IR drop, top and partition | 2.5% and 0.5% | top 1.10% (T10), partition 0.47% (estimates on the SRAMs' stated power) | T10, P4 |
 | workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | `make bench` |
 | mutants, partition | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | P4 |
 | mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | `make bench` |
