@@ -172,6 +172,7 @@ standard cells, TT, mW                full load   idle        ratio
 ====================================  ==========  ==========  ========
 fxm_part alone (P4 final)             6.4602      0.6729      10.42%
 vole_fxm with its partitions (T7)     36.9504     4.0518      10.97%
+vole_fxm with its partitions (T10)    36.9784     4.1378      11.19%
 ====================================  ==========  ==========  ========
 
 Every pin took its activity from the simulation at both levels. Switching on top-level nets that
@@ -313,6 +314,11 @@ cells, area                        22,659 placed standard cells without taps and
 Flat timing on T10 (``make flat-timing``): setup +65.2 ps at SS, hold +0.9 ps at FF, boundary
 hold at least +15.5 ps at FF. Clock report (``make clock-report``): insertion 533.8 ps at SS,
 skew 67.8 ps at SS and 77.3 ps at FF, hold buffers 9.07% of the cell area of both levels.
+
+The power ratio on T10's final database (``make power-ratio``) is 11.19% for the top with its
+partitions, against 10.97% on T7; the top's own cells idle at 2.33 of 13.19 mW, and the longer
+common clock path of the binary trunk's balance is the likely share of the rise (not measured
+apart).
 
 Left thin: hold at FF is +0.9 ps on one scan path in both levels' sign-off and in flat timing;
 the partition's own margin stays +5.2 ps. The ECO still routes every signal net again.

@@ -34,7 +34,7 @@ measured and by which run; `runs/runs.rst` lists the runs and `signoff/pending` 
 | workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | `make bench` |
 | mutants, partition | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | P4 |
 | mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | `make bench` |
-| idle to full standard-cell power | at most 15% | partition 10.42% (P4 final database), top with partitions 10.97% (T7 final database); clock trees included | `make power-ratio` |
+| idle to full standard-cell power | at most 15% | partition 10.42% (P4 final database), top with partitions 11.19% (T10 final database); clock trees included | `make power-ratio` |
 | no unknown control output after reset | none | none in 400 cycles | `make xprop` |
 | scan shift through every chain | all chains | 4 of 4 partition, 21 of 21 top (partition chains through a one-flop stand-in at the top) | `make scan-shift` on placed databases |
 
