@@ -52,20 +52,21 @@ proc mean { values } {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 # CLOCK ARRIVALS
-# Late arrival of core_clk at each partition clock pin and its range at the top's own register
-# and SRAM clock pins, at the first corner, as a record of the trunk's balance on these wires.
+# Late arrival of the core clock at each partition clock pin and its range at the top's own
+# register and SRAM clock pins, at the first corner, as a record of the trunk's balance.
 proc report_clock_arrivals { } {
+  global clock_port partition sram_master
   set late {}
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if { [get_property [get_cells -of_objects $pin] ref_name] ne "fxm_part" } {
+  foreach pin [all_registers -clock $clock_port -edge_triggered -clock_pins] {
+    if { [get_property [get_cells -of_objects $pin] ref_name] ne $partition } {
       lappend late [get_property $pin arrival_max_rise]
     }
   }
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"] -filter "name == clk"] {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == clk"] {
     lappend late [get_property $pin arrival_max_rise]
   }
   set late [lsort -real $late]
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fxm_part"] -filter "name == clk"] {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == clk"] {
     puts [format "clock arrival at %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
   puts [format "clock arrival at %d top register and SRAM clock pins %.1f to %.1f ps" \

@@ -365,14 +365,13 @@ for { set round 0 } { $round < $balance_rounds } { incr round } {
                                     $late_leaf - $internal_mid)}]
   }
   set register_target [expr {$partition_target + $internal_mid}]
+  set tap_target [expr {$partition_target - $trunk_route_allowance}]
   puts [format "Round %d: partition pins %s ps, target %.1f, taps aim at %.1f; leaves %.1f to %.1f ps, target %.1f" \
-    $round [join [lmap value [dict values $taps] {format %.1f $value}] " "] $partition_target \
-    [expr {$partition_target - $trunk_route_allowance}] \
+    $round [join [lmap value [dict values $taps] {format %.1f $value}] " "] $partition_target $tap_target \
     [lindex $means 0] [lindex $means end] $register_target]
 
   # Delay common to the four copies goes ahead of the centre buffer, and each tap takes only
   # what is left of its own deficit.
-  set tap_target [expr {$partition_target - $trunk_route_allowance}]
   set added [stage_count [expr {$tap_target - [tcl::mathfunc::max {*}[dict values $taps]]}]]
   if { $added > 0 } {
     delay_pins clkbuf_trunk_0/A $added

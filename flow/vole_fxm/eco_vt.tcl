@@ -150,7 +150,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_p
   set end [get_property $path endpoint]
   set on_path [lmap pair [path_outputs $path] {lindex $pair 0}]
   set slowed [lmap inst $on_path {expr {[lsearch -exact $slower $inst] >= 0 &&
-    ![string match *_R [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    ![string match *_[lindex $flavours 0] [[$inst getMaster] getName]] ? $inst : [continue]}}]
   if { [llength $slowed] > 0 } {
     puts "hold miss at [get_full_name $end]: a cell on the path is made slower"
     continue
