@@ -97,8 +97,13 @@ $(FXM_PART_BUILD)/cts/clock_typical.rpt: $(FXM_PART_BUILD)/cts/cts.odb flow/comm
 	    $(OPENROAD_TCL) flow/common/clock_report.tcl 2>&1 | tee $(@D)/clock_$$corner.log > /dev/null || exit 1; \
 	done
 
+# SCAN ORDER BY CLOCK LEAF
+$(FXM_PART_BUILD)/cts/reorder.odb: $(FXM_PART_BUILD)/cts/tree.odb flow/common/scan_reorder.py
+	set -o pipefail; env $(FXM_PART_ENV) INPUT=$< OUTPUT=$@ CHAIN_REPORT=$(@D)/chains.txt \
+	  $(OPENROAD_PYTHON) flow/common/scan_reorder.py 2>&1 | tee $(@D)/reorder.log > /dev/null
+
 # TIMING REPAIR WITH THE TREE
-$(FXM_PART_BUILD)/cts/cts.odb: $(FXM_PART_BUILD)/cts/tree.odb $(FXM_PART_COMMON) $(FXM_PART_FLOW)/cts_repair.tcl
+$(FXM_PART_BUILD)/cts/cts.odb: $(FXM_PART_BUILD)/cts/reorder.odb $(FXM_PART_COMMON) $(FXM_PART_FLOW)/cts_repair.tcl
 	set -o pipefail; env $(FXM_PART_ENV) INPUT=$< OUTPUT=$@ \
 	  $(OPENROAD_TCL) $(FXM_PART_FLOW)/cts_repair.tcl 2>&1 | tee $(@D)/cts.log > /dev/null
 

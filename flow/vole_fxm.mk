@@ -109,8 +109,13 @@ $(VOLE_DIR)/cts/tree.odb: $(VOLE_DIR)/scan/scan.odb $(VOLE_PART_LIBS) $(VOLE_FLO
 	mkdir -p $(@D)
 	$(VOLE_ENV) INPUT=$< CORNERS=slow $(VOLE_OPENROAD) -log $(@D)/tree.log $(VOLE_FLOW)/cts.tcl
 
+# SCAN ORDER BY CLOCK LEAF
+$(VOLE_DIR)/cts/reorder.odb: $(VOLE_DIR)/cts/tree.odb flow/common/scan_reorder.py
+	$(VOLE_ENV) INPUT=$< OUTPUT=$@ CHAIN_REPORT=$(@D)/chains.rpt $(VOLE_PYTHON) -log $(@D)/reorder.log \
+	  flow/common/scan_reorder.py
+
 # TIMING REPAIR WITH THE TREE
-$(VOLE_DIR)/cts/cts.odb: $(VOLE_DIR)/cts/tree.odb $(VOLE_SDC) $(VOLE_FLOW)/cts_repair.tcl
+$(VOLE_DIR)/cts/cts.odb: $(VOLE_DIR)/cts/reorder.odb $(VOLE_SDC) $(VOLE_FLOW)/cts_repair.tcl
 	$(VOLE_ENV) INPUT=$< $(VOLE_OPENROAD) -log $(@D)/cts.log $(VOLE_FLOW)/cts_repair.tcl
 
 # CLOCK TREE REPORT
