@@ -17,6 +17,11 @@ create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# ELECTRICAL
+# The partitions' timing views give their input pins no transition limit, so the kit's limit
+# is set for every pin, or nets into the partition stack go unrepaired.
+set_max_transition 320 [current_design]
+
 # MODE
 if {$MODE eq "shift"} {
   # Shift mode holds the scan enable on.
