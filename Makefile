@@ -39,21 +39,25 @@ check-floorplan: fxm_part-scan vole_fxm-scan
 	python3 scripts/check_floorplan.py flow/vole_fxm/targets.toml $(BUILD)/vole_fxm/scan/scan.odb
 
 # SCAN SHIFT
-# Both levels are simulated before the status is returned. The copy with one SI moved must fail
-# on the chain that it breaks.
+# The partition and the top are simulated on their final netlists, the top with the partition's
+# netlist in every copy, and both run before the status is returned. The partition with one SI
+# moved must fail on exactly the chain that it breaks.
 SCAN_SHIFT := $(BUILD)/scan_shift
-scan-shift: fxm_part-scan vole_fxm-scan
+SCAN_PART_REPORT := $(BUILD)/fxm_part/scan/chains.txt
+scan-shift: $(FXM_PART_FINAL)/final.odb $(VOLE_FINAL)/final.odb scripts/scan_shift.py
 	status=0; \
-	python3 scripts/scan_shift.py fxm_part $(BUILD)/fxm_part/scan/scan.odb $(BUILD)/fxm_part/scan/chains.txt \
-	  $(SCAN_SHIFT)/fxm_part || status=1; \
-	python3 scripts/scan_shift.py vole_fxm $(BUILD)/vole_fxm/scan/scan.odb $(BUILD)/vole_fxm/scan/chains.rpt \
-	  $(SCAN_SHIFT)/vole_fxm --partition-netlist $(SCAN_SHIFT)/fxm_part/fxm_part.v || status=1; \
+	python3 scripts/scan_shift.py fxm_part $(FXM_PART_FINAL)/final.v $(SCAN_SHIFT)/fxm_part \
+	  --chain-report $(SCAN_PART_REPORT) || status=1; \
+	python3 scripts/scan_shift.py vole_fxm $(VOLE_FINAL)/final.v $(SCAN_SHIFT)/vole_fxm \
+	  --partition-netlist $(FXM_PART_FINAL)/final.v --chain-report $(BUILD)/vole_fxm/scan/chains.rpt \
+	  --partition-chain-report $(SCAN_PART_REPORT) || status=1; \
 	exit $$status
 	mkdir -p $(SCAN_SHIFT)
-	set -o pipefail; ! python3 scripts/scan_shift.py fxm_part $(BUILD)/fxm_part/scan/scan.odb \
-	  $(BUILD)/fxm_part/scan/chains.txt $(SCAN_SHIFT)/moved_si --move-si | tee $(SCAN_SHIFT)/moved_si.log
+	set -o pipefail; ! python3 scripts/scan_shift.py fxm_part $(FXM_PART_FINAL)/final.v $(SCAN_SHIFT)/moved_si \
+	  --chain-report $(SCAN_PART_REPORT) --move-si | tee $(SCAN_SHIFT)/moved_si.log
 	test "$$(grep -c ' FAIL (' $(SCAN_SHIFT)/moved_si.log)" = 1
-	grep ' FAIL (' $(SCAN_SHIFT)/moved_si.log | grep -q 'delayed by'
+	chain=$$(sed -n 's/^moved the SI .* in chain \([0-9]*\)$$/\1/p' $(SCAN_SHIFT)/moved_si.log); \
+	  test -n "$$chain" && grep ' FAIL (' $(SCAN_SHIFT)/moved_si.log | grep -q "^chain *$$chain .*delayed by"
 
 # IDLE POWER
 # Both levels are simulated at gate level from their final databases, clock trees included, and
@@ -64,9 +68,11 @@ power-ratio: fxm_part-final vole_fxm-final $(VOLE_PART_LEF) $(VOLE_PART_LIBS)
 
 # FLAT TIMING AND CLOCK DISTRIBUTION
 # Both levels are read flat in OpenSTA from each flow's final netlist and extracted SPEF, one
-# session a corner, and every corner runs before the status is returned.
-.PHONY: flat-timing clock-report
+# session a mode and corner, and every session runs before the status is returned. A copy of
+# the SDC that cuts the root gate of u_part1 must then fail on that copy alone.
+.PHONY: flat-timing clock-report latency-table partition-budgets
 FLAT := $(BUILD)/flat
+FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_TOP_FINAL := $(BUILD)/vole_fxm/final
 FLAT_TOP_VIEWS := $(BUILD)/vole_fxm/views
@@ -78,35 +84,82 @@ FLAT_ENV := FLOW_PLATFORM=flow/common/platform.tcl DESIGN=vole_fxm SDC=constrain
 FLAT_SPEF = SPEF=$(FLAT_TOP_VIEWS)/vole_fxm_$$corner.spef PARTITION_SPEF=$(FXM_PART_VIEWS)/fxm_part_$$corner.spef
 # The specification's clock distribution limits
 CLOCK_LIMITS := CLOCK=core_clk INSERTION_LIMIT=600 SKEW_LIMIT=100 HOLD_SHARE_LIMIT=10 HOLD_PREFIX=hold
+# Clocks whose port registers set the alignment that the PHY, framer and register port need
+PORT_CLOCKS := core_clk reg_clk
 
 flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	mkdir -p $(FLAT)
-	status=0; for corner in $(FLAT_CORNERS); do \
-	  rm -f $(FLAT)/flat_$$corner.rpt; \
-	  env $(FLAT_ENV) $(FLAT_SPEF) CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
-	    > $(FLAT)/flat_timing_$$corner.log 2>&1 || status=1; \
-	  cat $(FLAT)/flat_$$corner.rpt 2> /dev/null || tail -n 5 $(FLAT)/flat_timing_$$corner.log; \
-	done; exit $$status
+	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  rm -f $(FLAT)/flat_$${mode}_$$corner.rpt $(FLAT)/edges_$${mode}_$$corner.tsv; \
+	  env $(FLAT_ENV) $(FLAT_SPEF) MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FLAT)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  cat $(FLAT)/flat_$${mode}_$$corner.rpt 2> /dev/null || tail -n 5 $(FLAT)/flat_timing_$${mode}_$$corner.log; \
+	done; done; exit $$status
+	mkdir -p $(FLAT)/stopped_gate
+	{ cat constraints/vole_fxm.sdc; echo 'set_disable_timing -from CLK -to GCLK [get_cells u_part1/u_clock_gate.u_icg]'; } \
+	  > $(FLAT)/stopped_gate/stopped_gate.sdc
+	corner=slow; ! env $(FLAT_ENV) $(FLAT_SPEF) SDC=$(FLAT)/stopped_gate/stopped_gate.sdc REPORT_DIR=$(FLAT)/stopped_gate \
+	  MODE=func CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/stopped_gate/flat_timing.log 2>&1
+	grep -q 'without a clock arrival' $(FLAT)/stopped_gate/flat_func_slow.rpt
+	grep -q '^FAIL no setup path through odu_ of u_part1' $(FLAT)/stopped_gate/flat_func_slow.rpt
+	! grep '^FAIL no' $(FLAT)/stopped_gate/flat_func_slow.rpt | grep -v u_part1
 
 clock-report: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl
 	mkdir -p $(FLAT)
 	status=0; for corner in $(FLAT_CORNERS); do \
-	  rm -f $(FLAT)/clock_$$corner.rpt $(FLAT)/clock_latency_$$corner.txt; \
-	  env $(FLAT_ENV) $(FLAT_SPEF) $(CLOCK_LIMITS) CORNER=$$corner sta -no_splash -exit scripts/clock_report.tcl \
-	    > $(FLAT)/clock_report_$$corner.log 2>&1 || status=1; \
+	  rm -f $(FLAT)/clock_$$corner.rpt $(FLAT)/clock_latency_$$corner.txt $(FLAT)/clock_figures_$$corner.tsv; \
+	  env $(FLAT_ENV) $(FLAT_SPEF) $(CLOCK_LIMITS) PORT_CLOCKS="$(PORT_CLOCKS)" MODE=func CORNER=$$corner \
+	    sta -no_splash -exit scripts/clock_report.tcl > $(FLAT)/clock_report_$$corner.log 2>&1 || status=1; \
 	  cat $(FLAT)/clock_$$corner.rpt 2> /dev/null || tail -n 5 $(FLAT)/clock_report_$$corner.log; \
 	done; \
 	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_latency_$(corner).txt) > $(FLAT)/clock_latency.txt || status=1; \
 	exit $$status
 
+# Both tables are committed. RUN names the run whose final databases the build folder holds.
+# Each generator must then refuse a copy of its input with one figure taken out.
+TABLE_SOURCE = --run "$(RUN)" --databases $(FLAT_TOP_FINAL)/final.odb $(FXM_PART_FINAL)/final.odb --target $@
+# Eight in each partition copy and four in the top
+FLAT_SRAM_COUNT := 36
+CLOCK_FIGURES = $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_figures_$(corner).tsv)
+EDGE_SLACK = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/edges_$(mode)_$(corner).tsv))
+
+latency-table: clock-report scripts/latency_table.py
+	test -n "$(RUN)" || { echo "name the run of the final databases: make $@ RUN=..."; exit 1; }
+	python3 scripts/latency_table.py latency $(TABLE_SOURCE) --figures $(CLOCK_FIGURES) \
+	  --sram-count $(FLAT_SRAM_COUNT) --port-clocks $(PORT_CLOCKS) --out doc/clock_latency.rst
+	mkdir -p $(FLAT)/bad_figures
+	sed '0,/^sram/{/^sram/d}' $(FLAT)/clock_figures_fast.tsv > $(FLAT)/bad_figures/clock_figures_fast.tsv
+	! python3 scripts/latency_table.py latency $(TABLE_SOURCE) --figures $(FLAT)/clock_figures_slow.tsv \
+	  $(FLAT)/bad_figures/clock_figures_fast.tsv --sram-count $(FLAT_SRAM_COUNT) --port-clocks $(PORT_CLOCKS) \
+	  --out $(FLAT)/bad_figures/clock_latency.rst 2> $(FLAT)/bad_figures/latency.log
+	grep -q 'sram at the fast corner differ' $(FLAT)/bad_figures/latency.log
+
+partition-budgets: flat-timing scripts/latency_table.py constraints/fxm_part.sdc
+	test -n "$(RUN)" || { echo "name the run of the final databases: make $@ RUN=..."; exit 1; }
+	python3 scripts/latency_table.py budgets $(TABLE_SOURCE) --design fxm_part --sdc constraints/fxm_part.sdc \
+	  --netlist $(FXM_PART_FINAL)/final.v --macros fakeram7_256x34 --work $(FLAT)/budgets --edges $(EDGE_SLACK) \
+	  --out doc/partition_budgets.rst
+	mkdir -p $(FLAT)/bad_edges
+	grep -vP '^shift\tfast\todu_\tu_part2\thold\t' $(FLAT)/edges_shift_fast.tsv > $(FLAT)/bad_edges/edges_shift_fast.tsv
+	! python3 scripts/latency_table.py budgets $(TABLE_SOURCE) --design fxm_part --sdc constraints/fxm_part.sdc \
+	  --netlist $(FXM_PART_FINAL)/final.v --macros fakeram7_256x34 --work $(FLAT)/bad_edges \
+	  --edges $(filter-out $(FLAT)/edges_shift_fast.tsv,$(EDGE_SLACK)) $(FLAT)/bad_edges/edges_shift_fast.tsv \
+	  --out $(FLAT)/bad_edges/partition_budgets.rst 2> $(FLAT)/bad_edges/budgets.log
+	grep -q 'lacks hold of odu_ on u_part2 in mode shift' $(FLAT)/bad_edges/budgets.log
+
 # SIGN-OFF
 # Both levels are built to GDS and their hand-off views, the sign-off command runs whole on
-# each, and then the project's own measurements. Every step runs before the status is returned.
+# each, and then the project's own measurements, the hand-off folder, the chip-level timing of
+# its edges and the two generated tables. RUN names the run. Every step runs before the status
+# is returned.
+# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv after a change that moves them;
+# the record check compares a run without it against the committed file.
 signoff: fxm_part-views fxm_part-report fxm_part-picture vole_fxm-views vole_fxm-report vole_fxm-picture
 	status=0; \
-	signoff run signoff/fxm_part.toml -j $(THREADS) --out $(BUILD)/signoff/fxm_part || status=1; \
-	signoff run signoff/vole_fxm.toml -j $(THREADS) --out $(BUILD)/signoff/vole_fxm || status=1; \
-	for check in flat-timing clock-report scan-shift power-ratio xprop; do \
+	signoff run signoff/fxm_part.toml -j $(THREADS) --out $(BUILD)/signoff/fxm_part $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/vole_fxm.toml -j $(THREADS) --out $(BUILD)/signoff/vole_fxm $(SIGNOFF_ARGS) || status=1; \
+	for check in flat-timing clock-report scan-shift power-ratio xprop handoff integration-timing \
+	    latency-table partition-budgets hold-buffers; do \
 	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -116,3 +169,85 @@ ci: bench formal model-check xprop early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/fxm_part $(BUILD)/vole_fxm $(BUILD)/signoff $(BUILD)/formal $(BUILD)/model_check
+
+# HAND-OFF
+# The views are collected as the flow left them in the build folder and are never rebuilt from
+# here, so that a hand-off cannot start the layout stages. RUN names the run of the final
+# databases, which the manifest records. The two cases that follow must fail: an SDC that still
+# names a register pin, and a build folder without views.
+.PHONY: handoff integration-timing
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_constraints
+HANDOFF_THREADS := $(shell echo $$(( $(THREADS) < 2 ? $(THREADS) : 2 )))
+
+handoff: scripts/handoff.py scripts/handoff_views.tcl
+	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --work $(HANDOFF_WORK) \
+	  --part-views $(VOLE_PART_VIEWS) --threads $(HANDOFF_THREADS) --run "$(RUN)"
+	set -o pipefail; ! python3 scripts/handoff.py --check-sdc tests/integration/inner_pin.sdc \
+	  | tee $(HANDOFF_WORK)/inner_pin.log
+	grep -q 'names objects inside the block' $(HANDOFF_WORK)/inner_pin.log
+	set -o pipefail; ! python3 scripts/handoff.py --build $(HANDOFF_WORK)/no_views --out $(HANDOFF_WORK)/no_views/handoff \
+	  --run "$(RUN)" | tail -n 1 | tee $(HANDOFF_WORK)/no_views.log
+	grep -q 'hand-off inputs are missing' $(HANDOFF_WORK)/no_views.log
+
+# CHIP-LEVEL TIMING OF THE BLOCK EDGES
+# The top's hand-off Liberty sits between PHY, framer and register-port registers whose clocks
+# arrive at the latency that the clock report states, and whose wires take exactly the
+# specification's budgets. Each mode runs at SS and FF, one session each, against a flat session
+# of the same mode and corner. The stated latency moved by 100 ps either way must fail.
+INTEGRATION ?= $(BUILD)/integration
+INTEGRATION_LATENCY ?= $(BUILD)/flat/clock_figures_$$corner.tsv
+INTEGRATION_FLAT = FLOW_PLATFORM=flow/common/platform.tcl DESIGN=vole_fxm SDC=constraints/vole_fxm.sdc \
+  SRAMS="fakeram7_256x34 fakeram_256x64" NETLISTS="$(BUILD)/vole_fxm/final/final.v $(BUILD)/fxm_part/final/final.v" \
+  SPEF=$(BUILD)/vole_fxm/views/vole_fxm_$$corner.spef PARTITION_SPEF=$(BUILD)/fxm_part/views/fxm_part_$$corner.spef \
+  PARTITIONS="u_part0 u_part1 u_part2 u_part3" REPORT_DIR=$(INTEGRATION)
+INTEGRATION_CHIP = FLOW_PLATFORM=flow/common/platform.tcl SRAMS="" CHIP=vole_fxm_chip BLOCK_INSTANCE=u_vole_fxm \
+  BLOCK_CELL=vole_fxm CHIP_NETLIST=$(INTEGRATION)/chip.v BLOCK_LIBERTY=$(HANDOFF)/vole_fxm_$$corner.lib \
+  LATENCY_TABLE=$(INTEGRATION_LATENCY) HANDOFF_ARRIVALS=$(HANDOFF)/clock_arrival.tsv FLAT_PORTS=$(INTEGRATION)/flat_$${mode}_$$corner.tsv \
+  BLOCK_PORTS=$(HANDOFF_WORK)/vole_fxm_$${mode}_$$corner.ports.tsv
+
+integration-timing: scripts/integration_timing.tcl tests/integration/chip_netlist.py
+	mkdir -p $(INTEGRATION)/moved
+	python3 tests/integration/chip_netlist.py $(HANDOFF)/vole_fxm_slow.lib $(INTEGRATION)/chip.v
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  rm -f $(INTEGRATION)/flat_$${mode}_$$corner.tsv $(INTEGRATION)/integration_$${mode}_$$corner.rpt; \
+	  env $(INTEGRATION_FLAT) ROLE=flat MODE=$$mode CORNER=$$corner \
+	    sta -no_splash -exit scripts/integration_timing.tcl > $(INTEGRATION)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  env $(INTEGRATION_CHIP) ROLE=chip MODE=$$mode CORNER=$$corner LATENCY_OFFSET=0 REPORT_DIR=$(INTEGRATION) \
+	    sta -no_splash -exit scripts/integration_timing.tcl > $(INTEGRATION)/chip_$${mode}_$$corner.log 2>&1 || status=1; \
+	  cat $(INTEGRATION)/integration_$${mode}_$$corner.rpt 2> /dev/null || tail -n 5 $(INTEGRATION)/chip_$${mode}_$$corner.log; \
+	done; done; \
+	mode=func; corner=slow; for offset in 100 -100; do \
+	  rm -f $(INTEGRATION)/moved/integration_$${mode}_$$corner.rpt; \
+	  if env $(INTEGRATION_CHIP) ROLE=chip MODE=$$mode CORNER=$$corner LATENCY_OFFSET=$$offset REPORT_DIR=$(INTEGRATION)/moved \
+	    sta -no_splash -exit scripts/integration_timing.tcl > $(INTEGRATION)/moved/chip_$$offset.log 2>&1; then \
+	    echo "the stated latency moved by $$offset ps passed"; status=1; \
+	  else grep -m 3 -E '^FAIL .* slack -' $(INTEGRATION)/moved/integration_$${mode}_$$corner.rpt || status=1; fi; \
+	done; exit $$status
+
+# HOLD BUFFERS AND LONG NETS
+# Every hold buffer of both final databases is classified by the path that it serves, and the
+# top's data nets over 200 ps at SS are listed. A clock pin behind a planted hold buffer must
+# fail the classification.
+.PHONY: hold-buffers
+HOLD_BUFFERS := $(BUILD)/hold_buffers
+HOLD_PART = LEVEL_CONFIG=flow/fxm_part/config.tcl MACROS=fakeram7_256x34 INPUT=$(FXM_PART_FINAL)/final.odb \
+  SPEF=$(FXM_PART_VIEWS)/fxm_part_fast.spef SDC_FILE=constraints/fxm_part.sdc MODE=func HOLD_PREFIX=hold
+HOLD_TOP = LEVEL_CONFIG=flow/vole_fxm/config.tcl MACROS=fakeram_256x64 PART_VIEWS=$(VOLE_PART_VIEWS) \
+  INPUT=$(VOLE_FINAL)/final.odb SDC_FILE=constraints/vole_fxm.sdc MODE=func
+
+hold-buffers: scripts/hold_buffers.tcl scripts/long_nets.tcl
+	mkdir -p $(HOLD_BUFFERS)
+	status=0; \
+	env $(HOLD_PART) HOLD_MARGINS="-10 0 5 15" DELAY_CELL=HB4xp67_ASAP7_75t_R:41.4 REPORT_DIR=$(HOLD_BUFFERS)/fxm_part \
+	  $(OPENROAD_TCL) -threads 1 scripts/hold_buffers.tcl > $(HOLD_BUFFERS)/fxm_part.log 2>&1 || status=1; \
+	env $(HOLD_TOP) SPEF=$(FLAT_TOP_VIEWS)/vole_fxm_fast.spef HOLD_PREFIX=hold HOLD_MARGINS="-20 -10 0 5" \
+	  REPORT_DIR=$(HOLD_BUFFERS)/vole_fxm $(OPENROAD_TCL) -threads 1 scripts/hold_buffers.tcl \
+	  > $(HOLD_BUFFERS)/vole_fxm.log 2>&1 || status=1; \
+	env $(HOLD_TOP) SPEF=$(FLAT_TOP_VIEWS)/vole_fxm_slow.spef SLEW_FLOOR=200 REPORT_DIR=$(HOLD_BUFFERS)/long_nets \
+	  $(OPENROAD_TCL) -threads 1 scripts/long_nets.tcl > $(HOLD_BUFFERS)/long_nets.log 2>&1 || status=1; \
+	tail -n 3 $(HOLD_BUFFERS)/fxm_part.log $(HOLD_BUFFERS)/vole_fxm.log $(HOLD_BUFFERS)/long_nets.log; \
+	exit $$status
+	! env $(HOLD_PART) HOLD_MARGINS="0" PLANT_CLOCK_BUFFER=1 REPORT_DIR=$(HOLD_BUFFERS)/planted \
+	  $(OPENROAD_TCL) -threads 1 scripts/hold_buffers.tcl > $(HOLD_BUFFERS)/planted.log 2>&1
+	grep -q 'FAIL unclassified hold999999' $(HOLD_BUFFERS)/planted.log

@@ -40,6 +40,16 @@ proc range_of { values } {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
+proc mean_of { values } {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Least, mean and most of a list
+proc spread_of { values } {
+  lassign [range_of $values] least most
+  return [list $least [mean_of $values] $most]
+}
+
 # SINKS
 # Every edge-triggered register clock pin of the clock and every SRAM clock pin, at both levels.
 # The clock has no source latency, so arrivals are latencies from its pin. The driving cell that
@@ -77,6 +87,9 @@ foreach {pin class} $sinks {
   dict lappend latencies late,$class $late
   if { $class eq "sram" } {
     lappend sram_rows [list [file dirname $name] $early $late]
+  } else {
+    dict lappend latencies register_early,$level $early
+    dict lappend latencies register_late,$level $late
   }
 }
 if { ![dict exists $latencies late,all] } {
@@ -127,6 +140,7 @@ if { $hold_share >= $hold_share_limit } {
 }
 
 # LATENCY TABLE
+set pin_arrivals {}
 set handle [open $report_dir/clock_latency_$corner.txt w]
 puts $handle "Clock latency from the $clock_name pin of $design at the $corner corner, in ps (early and late arrival"
 puts $handle "with the SDC's derates). Inside is measured from the partition's clock pin."
@@ -164,6 +178,7 @@ foreach level [concat $design $partitions] {
   }
   set pin_min [lindex [range_of $pin_early] 0]
   set pin_max [lindex [range_of $pin_late] 1]
+  dict set pin_arrivals $level [list $pin_min $pin_max]
   puts $handle [format "%-10s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $level $pin_min $pin_max $sinks_min $sinks_max \
     [expr {$sinks_min - $pin_min}] [expr {$sinks_max - $pin_max}]]
 }
@@ -178,10 +193,134 @@ foreach level [concat $design $partitions] {
   }
 }
 puts $handle ""
+puts $handle [format "%-10s %6s %26s %26s" level registers "early least, mean, most" "late least, mean, most"]
+foreach level [concat $design $partitions] {
+  if { [dict exists $latencies register_early,$level] } {
+    set early [dict get $latencies register_early,$level]
+    puts $handle [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $level [llength $early] \
+      {*}[spread_of $early] {*}[spread_of [dict get $latencies register_late,$level]]]
+  }
+}
+puts $handle ""
 puts $handle [format "%-56s %8s %8s" "SRAM" min max]
 foreach row [lsort -index 0 $sram_rows] {
   lassign $row name early late
   puts $handle [format "%-56s %8.1f %8.1f" $name $early $late]
+}
+close $handle
+
+# PORT REGISTERS
+# The SDC counts its port budgets from the mean latency of the registers that its own
+# clock_arrival procs list, each register midway between its early and late arrival. The same
+# procs give the set here, and the ports' fanin and fanout pick the registers on port paths.
+set port_groups {
+  core_clk phy_inputs     fanout {phy_block[*] phy_valid[*]}
+  core_clk framer_outputs fanin  {odu*_block[*] odu*_valid[*] odu*_flag[*] odu*_frame_start odu*_block_count[*]}
+  reg_clk  register_port  fanout {reg_req reg_write reg_addr[*] reg_wdata[*]}
+  reg_clk  register_port  fanin  {reg_ack reg_rdata[*]}
+}
+set sdc_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set port_rows {}
+set mean_rows {}
+foreach port_clock $::env(PORT_CLOCKS) {
+  if { ![dict exists $sdc_latencies $port_clock] } {
+    lappend problems "the SDC lists no register of $port_clock"
+    continue
+  }
+  set by_instance {}
+  set all_midway {}
+  set top_midway {}
+  dict for {pin corners} [dict get $sdc_latencies $port_clock] {
+    if { [dict size $corners] != 1 } {
+      lappend problems "[get_full_name $pin] has [dict size $corners] corners"
+      continue
+    }
+    set midway [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    set instance [get_full_name [$pin instance]]
+    dict set by_instance $instance $midway
+    lappend all_midway $midway
+    if { [level_of $instance] eq $design } {
+      lappend top_midway $midway
+    }
+  }
+  set reference {}
+  foreach key [array names ::clock_arrival::chosen $port_clock,*] {
+    set label [string range $key [string length $port_clock,] end]
+    set instance [get_full_name [$::clock_arrival::chosen($key) instance]]
+    lappend reference $label [dict get $by_instance $instance]
+  }
+  if { [llength $reference] != 2 } {
+    lappend problems "the SDC chose [expr {[llength $reference] / 2}] reference registers for $port_clock"
+    set reference {- 0}
+  }
+  set sdc_mean [mean_clock_arrival $port_clock]
+  if { abs($sdc_mean - [mean_of $all_midway]) > 0.05 } {
+    lappend problems [format "mean arrival of %s %.2f ps in the SDC, %.2f ps over its registers here" \
+      $port_clock $sdc_mean [mean_of $all_midway]]
+  }
+  lappend mean_rows [list $port_clock all [llength $all_midway] $sdc_mean {*}$reference]
+  if { [llength $top_midway] } {
+    lappend mean_rows [list $port_clock $design [llength $top_midway] [mean_of $top_midway] - 0]
+  }
+
+  set groups {}
+  foreach {clock group direction patterns} $port_groups {
+    if { $clock ne $port_clock } {
+      continue
+    }
+    set ports [get_ports $patterns]
+    if { $direction eq "fanout" } {
+      set pins [get_fanout -from $ports -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $ports -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if { [get_ports -quiet [get_full_name $pin]] ne "" } {
+        continue
+      }
+      set instance [get_full_name [get_cells -of_objects $pin]]
+      if { [dict exists $by_instance $instance] } {
+        dict set groups $group $instance [dict get $by_instance $instance]
+      }
+    }
+  }
+  foreach {clock group direction patterns} $port_groups {
+    if { $clock ne $port_clock || [lsearch -exact -index 1 $port_rows $group] >= 0 } {
+      continue
+    }
+    if { ![dict exists $groups $group] } {
+      lappend problems "no register of $port_clock on the $group ports"
+      continue
+    }
+    set midway [dict values [dict get $groups $group]]
+    lappend port_rows [list $clock $group [llength $midway] {*}[spread_of $midway]]
+  }
+}
+
+# FIGURES FOR THE LATENCY TABLE
+set handle [open $report_dir/clock_figures_$corner.tsv w]
+puts $handle [join [list corner $corner $design $clock_name] "\t"]
+dict for {level arrival} $pin_arrivals {
+  puts $handle [join [list pin $level {*}[lmap value $arrival {format %.1f $value}]] "\t"]
+}
+foreach level [concat $design $partitions] {
+  if { [dict exists $latencies register_early,$level] } {
+    set early [dict get $latencies register_early,$level]
+    set figures [concat [spread_of $early] [spread_of [dict get $latencies register_late,$level]]]
+    puts $handle [join [list registers $level [llength $early] {*}[lmap value $figures {format %.1f $value}]] "\t"]
+  }
+}
+foreach row [lsort -index 0 $sram_rows] {
+  lassign $row name early late
+  puts $handle [join [list sram $name [format %.1f $early] [format %.1f $late]] "\t"]
+}
+foreach row $mean_rows {
+  lassign $row clock set count mean reference reference_arrival
+  puts $handle [join [list mean $clock $set $count [format %.1f $mean] $reference [format %.1f $reference_arrival]] "\t"]
+}
+foreach row $port_rows {
+  lassign $row clock group count least mean most
+  puts $handle [join [list port $clock $group $count [format %.1f $least] [format %.1f $mean] [format %.1f $most]] "\t"]
 }
 close $handle
 
@@ -196,6 +335,15 @@ puts $handle [format "hold buffers    %7.2f %% of %.1f um2 Liberty area (limit u
   $hold_share $total_area $hold_share_limit $hold_count $hold_prefix]
 dict for {level area} $cell_area {
   puts $handle [format "  %-10s %10.1f um2 cells, %8.1f um2 hold buffers" $level $area [dict get $hold_area $level]]
+}
+foreach row $mean_rows {
+  lassign $row clock set count mean reference reference_arrival
+  puts $handle [format "mean %-8s arrival %7.1f ps over %5d registers of %s" $clock $mean $count $set]
+}
+foreach row $port_rows {
+  lassign $row clock group count least mean most
+  puts $handle [format "port %-8s %-15s %4d registers, midway arrival %.1f / %.1f / %.1f ps" \
+    $clock $group $count $least $mean $most]
 }
 foreach problem $problems {
   puts $handle "FAIL $problem"

@@ -12,21 +12,24 @@ SHIFT_VALUES = {"scan_en": 1, "test_mode": 1}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("level")
-parser.add_argument("database")
-parser.add_argument("chain_report")
+parser.add_argument("netlist", help="gate-level netlist, or a database whose netlist is written out")
 parser.add_argument("work")
-parser.add_argument("--partition-netlist", help="partition netlist whose ports the one-flop stand-in takes")
+parser.add_argument("--partition-netlist", help=f"netlist of {PARTITION}, simulated and traced inside every copy")
+parser.add_argument("--chain-report", help="chain lengths of the level as stitched, compared with the trace")
+parser.add_argument("--partition-chain-report", help=f"chain lengths of {PARTITION} as stitched")
 parser.add_argument("--move-si", action="store_true", help="connect one SI to the input of the flop before it")
 args = parser.parse_args()
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
 
-# NETLIST FROM THE SCAN DATABASE
-netlist = work / f"{args.level}.v"
-session = subprocess.run(["openroad", "-no_init", "-no_splash"], text=True, capture_output=True,
-                         input=f"read_db {Path(args.database).resolve()}\nwrite_verilog {netlist.resolve()}\nexit\n")
-if session.returncode or not netlist.exists():
-    sys.exit(f"write_verilog failed\n{session.stdout}{session.stderr}")
+# NETLIST
+netlist = Path(args.netlist)
+if netlist.suffix == ".odb":
+    netlist = work / f"{args.level}.v"
+    session = subprocess.run(["openroad", "-no_init", "-no_splash"], text=True, capture_output=True,
+                             input=f"read_db {Path(args.netlist).resolve()}\nwrite_verilog {netlist.resolve()}\nexit\n")
+    if session.returncode or not netlist.exists():
+        sys.exit(f"write_verilog failed\n{session.stdout}{session.stderr}")
 text = netlist.read_text()
 
 
@@ -44,120 +47,141 @@ ITEM = re.compile(r"\d+'[bh]\w+|\\\S+\s|[\w$]+(?:\[\d+\])?")
 OUTPUT_PINS = ("Y", "QN", "Q", "GCLK")
 
 
-def parse(source):
-    instances, loads, drivers = {}, {}, {}
-    for match in re.finditer(r"^ ([A-Za-z]\w*) (\\\S+ |\w+) \((.*?)\);$", source, re.M | re.S):
-        master, name = match.group(1), plain(match.group(2))
-        pins = {}
-        for pin, expression in re.findall(r"\.(\w+)\((.*?)\)(?=,\n|$)", match.group(3), re.S):
-            items = [plain(item) for item in ITEM.findall(expression)]
-            if len(items) == 1:
-                pins[pin] = items[0]
-            for bit, item in enumerate(reversed(items) if len(items) > 1 else []):
-                pins[f"{pin}[{bit}]"] = item
-        instances[name] = (master, pins, match.span())
-        for pin, net in pins.items():
-            (drivers if pin in OUTPUT_PINS else loads).setdefault(net, []).append((name, pin))
-    return instances, loads, drivers
+class Netlist:
+    def __init__(self, source, partition_ports=()):
+        self.ports = port_list(source)
+        self.instances, self.loads, self.drivers = {}, {}, {}
+        for match in re.finditer(r"^ ([A-Za-z]\w*) (\\\S+ |\w+) \((.*?)\);$", source, re.M | re.S):
+            master, name = match.group(1), plain(match.group(2))
+            pins = {}
+            for pin, expression in re.findall(r"\.(\w+)\((.*?)\)(?=,\n|$)", match.group(3), re.S):
+                items = [plain(item) for item in ITEM.findall(expression)]
+                if len(items) == 1:
+                    pins[pin] = items[0]
+                for bit, item in enumerate(reversed(items) if len(items) > 1 else []):
+                    pins[f"{pin}[{bit}]"] = item
+            self.instances[name] = (master, pins, match.span())
+            for pin, net in pins.items():
+                output = pin in OUTPUT_PINS or (master == PARTITION and re.sub(r"\[\d+\]$", "", pin) in partition_ports)
+                (self.drivers if output else self.loads).setdefault(net, []).append((name, pin))
 
+    # Buffers and inverters are followed from a net. A scan flop is entered at SI and left at QN,
+    # and a partition copy is entered at a scan_in bit.
+    def successors(self, net):
+        found, pending = [], [(net, 0)]
+        while pending:
+            net, inversions = pending.pop()
+            if re.fullmatch(r"scan_out\[\d+\]", net):
+                found.append(("port", net, inversions))
+            for name, pin in self.loads.get(net, []):
+                master, pins, _ = self.instances[name]
+                if master.startswith(("BUF", "HB")) and pin == "A":
+                    pending.append((pins["Y"], inversions))
+                elif master.startswith("INV") and pin == "A":
+                    pending.append((pins["Y"], inversions + 1))
+                elif master.startswith("SDF") and pin == "SI":
+                    found.append(("flop", name, inversions + 1))
+                elif master == PARTITION and pin.startswith("scan_in"):
+                    found.append(("partition", (name, pin), inversions))
+        return found
 
-ports = port_list(text)
-instances, loads, drivers = parse(text)
+    def clock_port(self, net):
+        for _ in range(64):
+            if net in self.ports:
+                return net
+            if net not in self.drivers:
+                return None
+            pins = self.instances[self.drivers[net][0][0]][1]
+            net = pins.get("CLK", pins.get("A"))
+        return None
 
 
 # CHAIN TRACE
-# Buffers and inverters are followed from each scan input. A scan flop is entered at SI and left
-# at QN, and a partition is entered at scan_in[c] and left at scan_out[c].
-def successors(net):
-    found, pending = [], [(net, 0)]
-    while pending:
-        net, inversions = pending.pop()
-        if re.fullmatch(r"scan_out\[\d+\]", net):
-            found.append(("port", net, None, inversions))
-        for name, pin in loads.get(net, []):
-            master, pins, _ = instances[name]
-            if master.startswith(("BUF", "HB")) and pin == "A":
-                pending.append((pins["Y"], inversions))
-            elif master.startswith("INV") and pin == "A":
-                pending.append((pins["Y"], inversions + 1))
-            elif master.startswith("SDF") and pin == "SI":
-                found.append(("flop", name, "QN", inversions + 1))
-            elif master == PARTITION and pin.startswith("scan_in"):
-                found.append(("partition", name, pin.replace("scan_in", "scan_out"), inversions))
-    return found
-
-
-def clock_port(net):
-    for _ in range(64):
-        if net in ports:
-            return net
-        if net not in drivers:
-            return None
-        pins = instances[drivers[net][0][0]][1]
-        net = pins.get("CLK", pins.get("A"))
-    return None
-
-
-def trace(chain):
-    net, elements, entries, inversions, clocks = f"scan_in[{chain}]", [], [], 0, set()
+# A chain is traced from its scan_in bit to the scan_out bit that it reaches, and through every
+# partition copy on the way by the trace of the partition's own chain from the bit it enters.
+def trace(design, start, inner=None):
+    net, result = start, {"flops": [], "segments": [], "inversions": 0, "clocks": set(), "end": None, "error": None}
     while True:
-        found = successors(net)
+        found = design.successors(net)
         if len(found) != 1:
-            return elements, entries, inversions, clocks, f"{len(found)} successors after {len(elements)} stages"
-        kind, name, output, step = found[0]
-        inversions += step
+            result["error"] = f"{len(found)} successors after {len(result['flops'])} stages"
+            return result
+        kind, item, step = found[0]
+        result["inversions"] += step
         if kind == "port":
-            return elements, entries, inversions, clocks, None if name == f"scan_out[{chain}]" else f"ends at {name}"
-        entries.append((name, output.replace("scan_out", "scan_in")) if kind == "partition" else name)
-        if name in elements:
-            return elements, entries, inversions, clocks, f"loops at {name}"
-        pins = instances[name][1]
-        clocks.add(clock_port(pins.get("CLK", pins.get("clk"))))
-        elements.append(name)
-        net = pins[output]
+            result["end"] = item
+            return result
+        if kind == "flop":
+            if item in result["flops"]:
+                result["error"] = f"loops at {item}"
+                return result
+            pins = design.instances[item][1]
+            result["flops"].append(item)
+            result["clocks"].add(design.clock_port(pins["CLK"]))
+            net = pins["QN"]
+            continue
+        copy, pin = item
+        if inner is None or pin not in inner:
+            result["error"] = f"enters {copy} at {pin} with no partition netlist"
+            return result
+        part = inner[pin]
+        exit_pin = part["end"]
+        if part["error"] or exit_pin is None:
+            result["error"] = f"{copy} {pin}: {part['error']}"
+            return result
+        copy_pins = design.instances[copy][1]
+        result["flops"].extend(f"{copy}/{flop}" for flop in part["flops"])
+        result["segments"].append((copy, pin, exit_pin, len(part["flops"])))
+        result["inversions"] += part["inversions"]
+        result["clocks"] |= {design.clock_port(copy_pins["clk"]) if clock == "clk" else f"{copy}/{clock}"
+                             for clock in part["clocks"]}
+        net = copy_pins[exit_pin]
 
 
-# CHAIN REPORT
-expected, routes = {}, {}
-with open(args.chain_report) as handle:
-    for line in handle:
-        if line.startswith("chain"):
-            _, index, clock, length = line.split()
-            expected[int(index)] = (clock, int(length))
+def chain_lengths(path):
+    lengths = {}
+    if path:
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("chain"):
+                    _, index, _, length = line.split()
+                    lengths[int(index)] = int(length)
+    return lengths
+
+
+# PARTITION CHAINS
+part_design, part_traces = None, None
+part_text = Path(args.partition_netlist).read_text() if args.partition_netlist else None
+if part_text:
+    part_design = Netlist(part_text)
+    part_traces = {f"scan_in[{bit}]": trace(part_design, f"scan_in[{bit}]")
+                   for bit in range(part_design.ports["scan_in"][1])}
+part_ports = tuple(name for name, (direction, _) in part_design.ports.items() if direction == "output") \
+    if part_design else ()
+design = Netlist(text, part_ports)
+chain_count = design.ports["scan_in"][1]
 
 # BROKEN COPY
-# The SI of a flop in mid-chain takes the input of the flop before it, so the chain is one
-# stage short of its report.
+# The SI of a flop in mid-chain of the level's own flops takes the input of the flop before it,
+# so the chain is one stage short.
 if args.move_si:
-    broken = min(expected)
-    elements = trace(broken)[0]
-    victim, skipped = elements[len(elements) // 2], elements[len(elements) // 2 - 1]
-    start, end = instances[victim][2]
-    source = instances[skipped][1]["SI"]
+    broken = next(chain for chain in range(chain_count)
+                  if len([flop for flop in trace(design, f"scan_in[{chain}]", part_traces)["flops"] if "/" not in flop]) >= 4)
+    own = [flop for flop in trace(design, f"scan_in[{broken}]", part_traces)["flops"] if "/" not in flop]
+    victim, skipped = own[len(own) // 2], own[len(own) // 2 - 1]
+    start, end = design.instances[victim][2]
+    source = design.instances[skipped][1]["SI"]
     source = f"\\{source} " if re.search(r"\W", source) else source
     statement = re.sub(r"\.SI\(.*?\)", lambda _: f".SI({source})", text[start:end], flags=re.S)
     text = text[:start] + statement + text[end:]
     netlist = work / f"{args.level}_moved_si.v"
     netlist.write_text(text)
-    instances, loads, drivers = parse(text)
+    design = Netlist(text, part_ports)
     print(f"moved the SI of {victim} to the input of {skipped} in chain {broken}")
 
-chain_count = ports["scan_in"][1]
-traces = {chain: trace(chain) for chain in range(chain_count)}
-
-# PARTITION CHAINS
-# Chains left out of the report belong to the partitions, in order of instance and bit, and shift
-# through one flop of the stand-in at the top
-partitions = sorted(name for name, (master, _, _) in instances.items() if master == PARTITION)
-if partitions:
-    if not args.partition_netlist:
-        parser.error(f"{args.level} holds {PARTITION}: give --partition-netlist")
-    part_ports = port_list(Path(args.partition_netlist).read_text())
-    part_width = part_ports["scan_in"][1]
-    for rank, chain in enumerate(chain for chain in range(chain_count) if chain not in expected):
-        partition = partitions[rank // part_width]
-        expected[chain] = (clock_port(instances[partition][1]["clk"]), 1)
-        routes[chain] = [(partition, f"scan_in[{rank % part_width}]")]
+traces = {chain: trace(design, f"scan_in[{chain}]", part_traces) for chain in range(chain_count)}
+reported = chain_lengths(args.chain_report)
+part_reported = chain_lengths(args.partition_chain_report)
 
 # CELL MODELS
 # The kit ships RVT models only, so LVT and SLVT copies are made by renaming. Sequential outputs
@@ -178,16 +202,28 @@ with open(cells, "w") as handle:
             handle.write(copy)
 
 # TESTBENCH
-longest = max(length for _, length in expected.values())
+# A chain whose trace finds no single clock port still shifts on the clock of most flops, so
+# that its output is recorded.
+longest = max([len(result["flops"]) for result in traces.values()] + list(reported.values()) + [1])
 cycles = 2 * longest + 64
+known = [clock for result in traces.values() for clock in result["clocks"] if clock in design.ports]
+if not known:
+    sys.exit("no chain reaches a clock port")
+common_clock = max(sorted(set(known)), key=known.count)
+
+
+def chain_clock(result):
+    clocks = [clock for clock in result["clocks"] if clock in design.ports]
+    return clocks[0] if len(result["clocks"]) == 1 and clocks else common_clock
+
+
 domains = {}
-for chain, (clock, _) in sorted(expected.items()):
-    if clock in ports:
-        domains.setdefault(clock, []).append(chain)
+for chain, result in sorted(traces.items()):
+    domains.setdefault(chain_clock(result), []).append(chain)
 
 bench = ["`timescale 1ns/10ps", "module scan_shift_tb;"]
 connections, settings = [], []
-for name, (direction, width) in ports.items():
+for name, (direction, width) in design.ports.items():
     vector = f"[{width - 1}:0] " if width > 1 else ""
     bench.append(f"  {'wire' if direction == 'output' else 'reg'} {vector}{name};")
     if direction == "input":
@@ -228,26 +264,14 @@ for clock, chains in domains.items():
     bench.append("    end")
     bench.append("  end")
 bench.append("endmodule")
-
-# One-flop stand-in for a partition that the top holds as a black box
-if partitions:
-    bench.append(f"module {PARTITION} ({', '.join(part_ports)});")
-    for name, (direction, width) in part_ports.items():
-        vector = f"[{width - 1}:0] " if width > 1 else ""
-        bench.append(f"  {direction} {vector}{name};")
-        if direction == "output" and name != "scan_out":
-            bench.append(f"  assign {name} = 0;")
-    bench.append(f"  reg [{part_ports['scan_in'][1] - 1}:0] scan_stage;")
-    bench.append("  always @(posedge clk) scan_stage <= #0.05 scan_in;")
-    bench.append("  assign scan_out = scan_stage;")
-    bench.append("endmodule")
 testbench = work / "scan_shift_tb.sv"
 testbench.write_text("\n".join(bench) + "\n")
 
 # SIMULATION
 simulation = work / "scan_shift.vvp"
-compile_step = subprocess.run(["iverilog", "-g2012", "-o", str(simulation), str(testbench), str(netlist), str(cells),
-                               *map(str, project_models)], text=True, capture_output=True)
+sources = [testbench, netlist] + ([Path(args.partition_netlist)] if part_text else []) + [cells] + project_models
+compile_step = subprocess.run(["iverilog", "-g2012", "-o", str(simulation), *map(str, sources)],
+                              text=True, capture_output=True)
 if compile_step.returncode:
     sys.exit(f"iverilog failed\n{compile_step.stderr[-4000:]}")
 run = subprocess.run(["vvp", "-n", str(simulation)], text=True, capture_output=True)
@@ -273,50 +297,48 @@ def observed_delay(inputs, outputs):
             continue
         difference = bits(tail) ^ bits(inputs[:len(tail)])
         if difference in (0, (1 << len(tail)) - 1):
-            return delay
-    return None
+            return delay, difference != 0
+    return None, None
 
 
 failures = 0
 print(f"{args.level}: {cycles} shift cycles a chain at 10 ns")
 for chain in range(chain_count):
-    if chain not in expected:
-        print(f"chain {chain:2}: not in the chain report FAIL")
-        failures += 1
-        continue
-    clock, length = expected[chain]
-    elements, entries, inversions, clocks, trace_error = traces[chain]
+    result = traces[chain]
+    clocks = sorted(map(str, result["clocks"]))
+    clock = chain_clock(result)
+    length = len(result["flops"])
+    own = len([flop for flop in result["flops"] if "/" not in flop])
     inputs = [sample[0][chain] for sample in samples.get(clock, [])]
     outputs = [sample[1][chain] for sample in samples.get(clock, [])]
     problems = []
-    if trace_error:
-        problems.append(f"netlist trace {trace_error}")
-    if len(elements) != length:
-        problems.append(f"netlist has {len(elements)} stages")
-    if chain in routes and entries != routes[chain]:
-        problems.append(f"passes {entries} in place of {routes[chain]}")
-    if clocks != {clock}:
-        problems.append(f"clocked by {sorted(map(str, clocks))}")
-    filled = list(zip(inputs, outputs[length:]))
-    unknown = sum(value not in "01" for _, value in filled)
-    flips = {int(given) ^ int(value) for given, value in filled if value in "01"}
+    if result["error"]:
+        problems.append(f"netlist trace {result['error']}")
+    elif result["end"] != f"scan_out[{chain}]":
+        problems.append(f"ends at {result['end']}")
+    if len(clocks) != 1 or clock not in design.ports:
+        problems.append(f"clocked by {clocks}")
+    if chain in reported and reported[chain] != own:
+        problems.append(f"chain report has {reported[chain]} stages, netlist {own}")
+    if chain not in reported and own:
+        problems.append(f"{own} stages of the level outside the chain report")
+    for copy, pin, exit_pin, stages in result["segments"]:
+        bit = int(re.search(r"\d+", pin).group())
+        if part_reported and part_reported.get(bit) != stages:
+            problems.append(f"{copy} chain {bit} has {stages} stages, report {part_reported.get(bit)}")
+    delay, inverted = observed_delay(inputs, outputs)
     if len(inputs) != cycles:
         problems.append("not simulated")
-    elif unknown:
-        problems.append(f"{unknown} unknown outputs after fill")
-    if len(flips) != 1:
-        delay = observed_delay(inputs, outputs)
-        problems.append(f"output is the input delayed by {delay} cycles" if delay is not None else "output follows no delay")
-        inversion = "?"
-    else:
-        inversion = "yes" if flips == {1} else "no"
-        if int(inversion == "yes") != inversions % 2:
-            problems.append(f"netlist has {inversions} inversions")
+    elif delay is None:
+        problems.append("output follows no delay")
+    elif delay != length or (not result["error"] and inverted != bool(result["inversions"] % 2)):
+        problems.append(f"output is the input {'inverted and ' if inverted else ''}delayed by {delay} cycles")
     verdict = "FAIL" if problems else "PASS"
     failures += bool(problems)
-    notes = problems or [f"{partition} {pin} stand-in" for partition, pin in routes.get(chain, [])]
-    print(f"chain {chain:2} {clock:8} length {length:4} inverted {inversion:3} {verdict}"
-          + (f" ({'; '.join(notes)})" if notes else ""))
+    route = [f"{copy} {pin} to {exit_pin} ({stages})" for copy, pin, exit_pin, stages in result["segments"]]
+    notes = problems or route
+    print(f"chain {chain:2} {clock:8} length {length:4} inverted {'yes' if inverted else 'no' if delay is not None else '?':3}"
+          f" {verdict}" + (f" ({'; '.join(notes)})" if notes else ""))
 
 print(f"{args.level} scan shift {'FAIL' if failures else 'PASS'}: {chain_count - failures} of {chain_count} chains")
 sys.exit(1 if failures else 0)
