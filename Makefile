@@ -165,7 +165,7 @@ signoff: fxm_part-views fxm_part-report fxm_part-picture vole_fxm-views vole_fxm
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: bench formal model-check xprop early check-floorplan
+ci: bench formal mutant-proofs model-check xprop early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/fxm_part $(BUILD)/vole_fxm $(BUILD)/signoff $(BUILD)/formal $(BUILD)/model_check
@@ -224,6 +224,31 @@ integration-timing: scripts/integration_timing.tcl tests/integration/chip_netlis
 	    echo "the stated latency moved by $$offset ps passed"; status=1; \
 	  else grep -m 3 -E '^FAIL .* slack -' $(INTEGRATION)/moved/integration_$${mode}_$$corner.rpt || status=1; fi; \
 	done; exit $$status
+
+# MUTANT PROOFS
+# Surviving mutants that change no output are proved equal to the frozen module by k-induction,
+# the banks under the buffer's access rules and the top's write control behind its alignment.
+# The patch listed after each proof does change an output, so its run must fail. Every run
+# completes before the status is returned.
+.PHONY: mutant-proofs
+MUTANT_PROOFS := $(BUILD)/mutant_proofs
+MUTANTS := tests/mutants
+
+mutant-proofs:
+	status=0; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/bank_write_on_read.patch $(MUTANTS)/bank_miter.sv 8 pass || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/bank_hold_address_lost.patch $(MUTANTS)/bank_miter.sv 8 fail || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/justify_hold_bit5.patch $(MUTANTS)/justify_miter.sv 8 pass || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/justify_payload_bit5.patch $(MUTANTS)/justify_miter.sv 8 fail || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/wr_ctrl_bank_write_inverted.patch $(MUTANTS)/wr_ctrl_bank_miter.sv 8 pass || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/wr_ctrl_address_enable.patch $(MUTANTS)/wr_ctrl_bank_miter.sv 8 fail || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/wr_ctrl_centred_reset.patch $(MUTANTS)/wr_ctrl_miter.sv 4 pass || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/wr_ctrl_dropping_reset.patch $(MUTANTS)/wr_ctrl_miter.sv 4 fail || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/oh_lock_presync_miss.patch $(MUTANTS)/oh_lock_miter.sv 4 pass || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/oh_lock_hunt_lane0.patch $(MUTANTS)/oh_lock_miter.sv 4 fail || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/wr_ctrl_address_enable.patch $(MUTANTS)/wr_ctrl_restart_miter.sv 6 pass || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/wr_ctrl_address_unwrapped.patch $(MUTANTS)/wr_ctrl_restart_miter.sv 12 fail || status=1; \
+	exit $$status
 
 # HOLD BUFFERS AND LONG NETS
 # Every hold buffer of both final databases is classified by the path that it serves, and the

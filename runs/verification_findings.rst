@@ -42,14 +42,102 @@ all modules       24 of 30     28 of 30
 control logic     18 of 20     19 of 20
 ================  ===========  ===========
 
-Three survivors were read and argued to change no output that the specification defines. The
-argument was not proved.
+Surviving mutants
+-----------------
 
-- ``fxm_bank.sv`` line 30, bank 3 read term stuck at 0 in the SRAM write enable: on a collision the
-  incoming block is also written at the address just read, which is rewritten before it is read
-  again, and the held write still lands at its own address a cycle later.
-- ``fxm_justify.sv`` line 195, accumulator bit 5 stuck at 0 on the hold path: the hold path is
-  taken only in the overhead cycles right after the accumulator is cleared, and after a frame has
-  stopped, before the data path reset clears it.
-- ``fxm_wr_ctrl.sv`` line 117, second write enable inverted: a write to bank 1 lands a cycle late,
-  and the earliest read of that entry reaches the bank a cycle after that.
+With the bench above, the mutant check leaves three survivors at the partition and five at the
+top. We answer each with a proof of the mutated module against the frozen one, or list it with
+its reason. ``make mutant-proofs`` runs every proof with ``tests/mutants/prove.sh``: the patch
+under ``tests/mutants/`` is applied to a copy of ``rtl/``, and the mutated module and the frozen
+one are compared in a miter by k-induction (SBY, smtbmc z3), every flip-flop starting at zero.
+Each proof that must pass is followed by a patch that does change an output, and that run must
+fail in its base case, so that every miter is seen to fail once on a real difference.
+
+Three miters constrain their inputs, and the proofs hold only under those rules:
+
+- ``bank_miter.sv`` and ``wr_ctrl_bank_miter.sv`` use the buffer's access rules. No bank is read
+  or written in two cycles in a row, and an entry is read once after each write, three or more
+  cycles after its write request. This is the earliest read that the interface note allows (a
+  block received in cycle ``t`` is written to its bank in cycle ``t + 3`` and read by the decision
+  of cycle ``t + 5``, which reaches the bank in ``t + 6``). The rules are assumed here, not proved
+  on the partition. The write half is checked in every bench run by the bank's
+  ``hold_free_at_write`` assertion.
+- ``wr_ctrl_restart_miter.sv`` feeds the write control from the frozen ``fxm_align`` and
+  ``fxm_oh_lock``, with the deinterleaver's restart register written out as in
+  ``fxm_deinterleave``. The alignment clears ``in_aligned`` in the cycle before ``in_restart``
+  reaches the partitions, so at the top no block is written in the cycle after a restart. The
+  partition reset and the overhead link are left free.
+
+======  =====  ====================================================  ===================================================
+level   no.    mutant                                                answer and result
+======  =====  ====================================================  ===================================================
+part    3      ``fxm_bank.sv:30``, bank 3 read term stuck at 0 in    proved, ``bank_write_on_read.patch`` on
+               the SRAM write enable                                 ``bank_miter.sv``: ``DONE (PASS, rc=0)``
+part    31     ``fxm_justify.sv:195``, accumulator bit 5 stuck at 0  proved, ``justify_hold_bit5.patch`` on
+               on the hold path                                      ``justify_miter.sv``: ``DONE (PASS, rc=0)``
+part    96     ``fxm_wr_ctrl.sv:117``, ``bank_write[1]`` inverted    proved, ``wr_ctrl_bank_write_inverted.patch`` on
+                                                                     ``wr_ctrl_bank_miter.sv``: ``DONE (PASS, rc=0)``
+top     1      ``fxm_wr_ctrl.sv:69``, reset value of ``centred``     proved with free inputs,
+               stuck at 0                                            ``wr_ctrl_centred_reset.patch`` on
+                                                                     ``wr_ctrl_miter.sv``: ``DONE (PASS, rc=0)``
+top     106    ``fxm_oh_lock.sv:143``, ``PRESYNC`` case match        proved with free inputs,
+               stuck at 0 for ``miss_next``                          ``oh_lock_presync_miss.patch`` on
+                                                                     ``oh_lock_miter.sv``: ``DONE (PASS, rc=0)``
+top     108    ``fxm_wr_ctrl.sv:127``, ``write_bank[1]`` inverted    proved, ``wr_ctrl_address_enable.patch`` on
+               as the enable of the bank 1 write address             ``wr_ctrl_restart_miter.sv``: ``DONE (PASS, rc=0)``
+top     96     ``fxm_reg_bridge.sv:169``, ``core_ready_sync`` stuck  survivor, see below
+               at 1 in the retry condition
+               (``bridge_retry_ready.patch``)
+top     100    ``fxm_reg_bridge.sv:122``, ``port_addr`` loaded in    survivor, see below
+               every state (``bridge_port_addr.patch``)
+======  =====  ====================================================  ===================================================
+
+The failing partners, in the order of the table, are ``bank_hold_address_lost``,
+``justify_payload_bit5``, ``wr_ctrl_address_enable`` (on ``wr_ctrl_bank_miter.sv``),
+``wr_ctrl_dropping_reset``, ``oh_lock_hunt_lane0`` and ``wr_ctrl_address_unwrapped``. Each ends
+in ``returned FAIL for basecase`` and ``DONE (FAIL, rc=2)``.
+
+Notes on the proofs:
+
+- Mutant 96 of the partition writes each bank 1 block a cycle late and repeats the last bank 1
+  write in every other cycle. The repeats can chain through the bank's holding register, so the
+  miter allows a write to the tracked entry to be still held when a read of it first becomes
+  allowed, as long as the bank was read in the cycle before. A strengthening without that case
+  failed its base case at step 6.
+- Mutant 108 of the top does change the partition on its own. A partition that receives blocks
+  with ``in_aligned`` high in the cycle after ``in_restart`` writes the second one to a stale row.
+  The partition bench catches the same change in ``+test=restart +seed=9`` (``block 16430
+  delivered after block 17231``). The same miter with ``in_aligned`` free fails at step 9, so the
+  top's proof rests on the alignment.
+
+The two survivors that remain are in the register bridge:
+
+- Mutant 96 lets a transfer that met a core reset be raised again before ``core_ready`` has
+  crossed to reg_clk. The core side still waits for ``core_ready``, but the transfer can then be
+  performed twice, and ``reg_ack`` can rise a cycle or two earlier or later. The specification
+  states neither count nor cycle. A repeated write only rewrites registers that have just been
+  reset, and no alarm can be set so soon after a core reset, so no test from the specification
+  can tell. An equivalence proof cannot pass either, because ``reg_ack`` moves.
+- Mutant 100 lets ``port_addr`` follow ``reg_addr`` after ``reg_ack`` has risen. By then the core
+  side has taken the command, since ``cross_request`` fell three reg_clk cycles earlier. The
+  argument needs the clock ratio. We tried a two-clock miter with both clocks free and at least
+  three core_clk edges between reg_clk edges. Its base case passed for 12 steps, but its
+  induction step did not close, so the mutant stays unproved and the miter is not kept.
+
+Mutant scores, from ``signoff run signoff/fxm_part.toml --only mutants -j 4 --out
+build/signoff/fxm_part.mut`` and the same for ``signoff/vole_fxm.toml``, before these answers and
+from the final ``--only lock,design,bench,coverage,mutants`` runs after them:
+
+=====================  =============  =============
+draw                   before         after
+=====================  =============  =============
+partition, all         28 of 30       28 of 30
+partition, control     19 of 20       19 of 20
+top, all               29 of 30       29 of 30
+top, control           16 of 20       16 of 20
+survivors answered     0 of 8         6 of 8
+=====================  =============  =============
+
+The scores do not move, because the check counts only its own proofs. Those compare the whole
+design with free inputs, no access rules and its SRAMs cut out. At the partition they found a
+difference or reached no decision, and at the top they left no result.
