@@ -144,7 +144,7 @@ VOLE_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
 $(VOLE_DIR)/route/route.odb: $(VOLE_DIR)/route/global.odb $(VOLE_FLOW)/detail_route.tcl
 	$(VOLE_ENV) INPUT=$< ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/route.log $(VOLE_FLOW)/detail_route.tcl
 
-.PHONY: vole_fxm-final vole_fxm-gds vole_fxm-views vole_fxm-report vole_fxm-picture vole_fxm-signoff
+.PHONY: vole_fxm-final vole_fxm-gds vole_fxm-views vole_fxm-report vole_fxm-picture vole_fxm-overview vole_fxm-signoff
 
 VOLE_FINAL := $(VOLE_DIR)/final
 VOLE_VIEWS := $(VOLE_DIR)/views
@@ -155,7 +155,8 @@ vole_fxm-final: $(VOLE_FINAL)/final.odb
 vole_fxm-gds: $(VOLE_FINAL)/final.gds
 vole_fxm-views: $(VOLE_VIEWS)/vole_fxm.lef
 vole_fxm-report: $(VOLE_FINAL)/report/cells.rpt $(VOLE_FINAL)/report/clock_slow.rpt
-vole_fxm-picture: runs/vole_fxm_layout.png
+vole_fxm-picture: runs/vole_fxm_layout.png runs/vole_fxm_overview.png
+vole_fxm-overview: runs/vole_fxm_overview.png
 
 # ECO ON THE ROUTED DATABASE
 # Repair on extracted parasitics, with the scan and test enables free, and an incremental route.
@@ -226,6 +227,13 @@ $(VOLE_FINAL)/report/clock_slow.rpt: $(VOLE_FINAL)/final.odb $(VOLE_VIEWS)/vole_
 # LAYOUT PICTURE
 runs/vole_fxm_layout.png: $(VOLE_FINAL)/final.gds flow/common/layout_png.py
 	$(PYTHON_EXE) flow/common/layout_png.py $< $(VOLE_PLATFORM)/KLayout/asap7.lyp $@ 800
+
+# OVERVIEW PICTURE
+# Generated for the README from the final databases: the partitions with their SRAMs placed
+# from the partition's own database, the top's SRAMs and cell rows, and the M8 and M9 mesh.
+VOLE_PART_DB := $(BUILD)/fxm_part/final/final.odb
+runs/vole_fxm_overview.png: $(VOLE_FINAL)/final.odb $(VOLE_PART_DB) flow/common/overview_png.py
+	$(VOLE_PYTHON) flow/common/overview_png.py $< $(VOLE_PART_DB) $@ 560 M8 M9
 
 # SIGN-OFF
 vole_fxm-signoff: $(VOLE_FINAL)/final.gds
