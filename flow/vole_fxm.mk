@@ -149,7 +149,9 @@ $(VOLE_DIR)/route/route.odb: $(VOLE_DIR)/route/global.odb $(VOLE_FLOW)/detail_ro
 VOLE_FINAL := $(VOLE_DIR)/final
 VOLE_VIEWS := $(VOLE_DIR)/views
 VOLE_PLATFORM := $(FLOW_HOME)/platforms/asap7
-VOLE_PART_GDS := $(wildcard $(BUILD)/fxm_part/final/final.gds)
+# Named, not globbed: in a clean checkout the partition's GDS does not exist yet when make
+# reads this file, and a glob then merged the top without the partition's layout.
+VOLE_PART_GDS := $(FXM_PART_FINAL)/final.gds
 
 vole_fxm-final: $(VOLE_FINAL)/final.odb
 vole_fxm-gds: $(VOLE_FINAL)/final.gds
@@ -186,7 +188,7 @@ $(VOLE_FINAL)/final.gds: $(VOLE_FINAL)/final.odb $(VOLE_PART_GDS)
 	  --output $(@D)/klayout.lyt --reference-dir $(@D) \
 	  --lef-files $(VOLE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(VOLE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(VOLE_PLATFORM)/lef/fakeram_256x64.lef $(abspath $(VOLE_PART_LEF))
-	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*$(if $(VOLE_PART_GDS),,|fxm_part)' klayout -zz -rd design_name=vole_fxm \
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=vole_fxm \
 	  -rd in_def=$(@D)/final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(VOLE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(VOLE_PART_GDS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
