@@ -5,26 +5,33 @@ One row per flow run that decided something. Slack is at the slow corner with 5%
 cells and nets, 10% on typical-only macros and 30 ps setup and 10 ps hold uncertainty; placed
 runs use an ideal clock. Area is standard-cell area without taps.
 
-=====  ========  =====================================  ========  ========  =========  ========  =====  ==========
-run    level     stage reached                          WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)
-=====  ========  =====================================  ========  ========  =========  ========  =====  ==========
-P1     fxm_part  scan-stitched placement                +9.2      0         +10.5      0 [1]_    --     1,486
-P2     fxm_part  scan-stitched placement                +10.4     0         +9.9       --        --     1,473
-P3     fxm_part  routed, GDS, sign-off FAIL [4]_        -27.3     -4,180    -22.9      0         0      1,668
-P4     fxm_part  routed, GDS, SIGNOFF PASS [4]_         +1.9      0         +5.2       0         0      1,669
-T1     vole_fxm  scan-stitched placement [2]_           +72.1     0         +9.8       --        --     2,963
-T2     vole_fxm  placement gate failed                  --        --        --         --        --     --
-T3     vole_fxm  scan-stitched placement [3]_           +165.3    0         +9.9       --        --     2,964
-T4     vole_fxm  scan-stitched placement [5]_           +169.2    0         +9.9       --        --     2,846
-T5     vole_fxm  clock tree, global route [6]_          +5.3      0         +8.8       0         --     --
-P5     fxm_part  sign-off of P4's database [7]_         +1.9      0         +5.2       0         0      1,669
-T6     vole_fxm  routed, GDS, sign-off FAIL [4]_        -76.1     -3,211    -6.6       0         0      3,279
-T7     vole_fxm  routed, ECO, GDS, sign-off FAIL [8]_   -5.3      -5.3      +1.4       0         14,453 3,310
-T8     vole_fxm  ECO again, GDS, sign-off FAIL [9]_     +50.5     0         +1.4       0         0      3,310
-P6     fxm_part  sign-off of P4's database [10]_        +1.9      0         +5.2       0         0      1,669
-T9     vole_fxm  binary trunk, routed, ECO [11]_        +65.2     0         -6.0       0         --     3,318
-T10    vole_fxm  GDS, SIGNOFF PASS [12]_                +41.7     0         +0.9       0         0      3,318
-=====  ========  =====================================  ========  ========  =========  ========  =====  ==========
+=====  ========  =====================================  ========  ========  =========  ========  =======  ==========
+run    level     stage reached                          WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
+=====  ========  =====================================  ========  ========  =========  ========  =======  ==========
+P1     fxm_part  scan-stitched placement                +9.2      0         +10.5      0 [1]_    --       1,486
+P2     fxm_part  scan-stitched placement                +10.4     0         +9.9       --        --       1,473
+P3     fxm_part  routed, GDS, sign-off FAIL [4]_        -27.3     -4,180    -22.9      0         0        1,668
+P4     fxm_part  routed, GDS, SIGNOFF PASS [4]_         +1.9      0         +5.2       0         0        1,669
+T1     vole_fxm  scan-stitched placement [2]_           +72.1     0         +9.8       --        --       2,963
+T2     vole_fxm  placement gate failed                  --        --        --         --        --       --
+T3     vole_fxm  scan-stitched placement [3]_           +165.3    0         +9.9       --        --       2,964
+T4     vole_fxm  scan-stitched placement [5]_           +169.2    0         +9.9       --        --       2,846
+T5     vole_fxm  clock tree, global route [6]_          +5.3      0         +8.8       0         --       --
+P5     fxm_part  sign-off of P4's database [7]_         +1.9      0         +5.2       0         0        1,669
+T6     vole_fxm  routed, GDS, sign-off FAIL [4]_        -76.1     -3,211    -6.6       0         0        3,279
+T7     vole_fxm  routed, ECO, GDS, sign-off FAIL [8]_   -5.3      -5.3      +1.4       0         14,453   3,310
+T8     vole_fxm  ECO again, GDS, sign-off FAIL [9]_     +50.5     0         +1.4       0         0        3,310
+P6     fxm_part  sign-off of P4's database [10]_        +1.9      0         +5.2       0         0        1,669
+T9     vole_fxm  binary trunk, routed, ECO [11]_        +65.2     0         -6.0       0         --       3,318
+T10    vole_fxm  GDS, SIGNOFF PASS [12]_                +41.7     0         +0.9       0         0        3,318
+P7     fxm_part  scan reorder, routed, sign-off [13]_   +1.8      0         +4.0       0         0        1,648
+P8     fxm_part  clean run, routed [14]_                --        --        --         --        --       --
+T11    vole_fxm  clean run, stopped in ECO [14]_        --        --        --         --        --       --
+P9     fxm_part  clean run, routed [14]_                --        --        --         --        --       --
+T12    vole_fxm  clean run, stopped in route [14]_      --        --        --         --        --       --
+P10    fxm_part  clean run, GDS, SIGNOFF PASS           +1.8      0         +4.0       0         0        1,648
+T13    vole_fxm  clean run, GDS, SIGNOFF PASS           +11.1     0         +4.3       0         0        3,198
+=====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
 .. [2] timed with a hand-edited copy of the partition views; not rebuilt by make
@@ -47,10 +54,20 @@ T10    vole_fxm  GDS, SIGNOFF PASS [12]_                +41.7     0         +0.9
 .. [12] T9's ECO database through the threshold-voltage swap stage again, which now also mends
    a hold miss at the clock leaves (3 flavour changes); whole sign-off run: SIGNOFF PASS,
    29 checks; slack is sign-off's worst over both modes and all corners
+.. [13] scan chains reordered by clock leaf after the tree; whole sign-off run: 28 checks passed,
+   ``record`` failed (wire length 2.6% under P4's); hold cells 1,829 against P4's 2,111
+.. [14] clean ``make signoff`` runs stopped by the machine's shutdown, build folders lost; P8
+   rebuilt P4's netlist exactly and P9 P7's (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
 
+Runs P10 (``fxm_part``) and T13 (``vole_fxm``) are the clean run of ``make signoff THREADS=8``
+from a checkout of the commit that the hand-off manifest names. They are the last two rows of
+the table.
+
 Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate"
 (T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
-ECO and sign-off" (P5, T6 to T10, P6), "Testbench and model findings".
+ECO and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO
+route and the clean run" (P7 to P10, T11 to T13), "Hold buffers and long nets" (P4, T10), "Testbench and
+model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10 and T13).

@@ -1,30 +1,30 @@
 name,figure,value
 fxm_part,bench_blocks_per_kcycle,1562
-fxm_part,cell_area_um2,1669.5
+fxm_part,cell_area_um2,1647.74
 fxm_part,core_area_um2,8004.77
 fxm_part,die_area_um2,8199.33
 fxm_part,excepted_endpoints,0
 fxm_part,exceptions,4
-fxm_part,hold_slack_ns,0.005157
+fxm_part,hold_slack_ns,0.003986
 fxm_part,period_ns,1
-fxm_part,power_mw,61.8598
-fxm_part,setup_slack_ns,0.001908
+fxm_part,power_mw,61.8107
+fxm_part,setup_slack_ns,0.001757
 fxm_part,synth_cells,10863
 fxm_part,timed_endpoints,8362
-fxm_part,wire_length_um,104724
+fxm_part,wire_length_um,102037
 vole_fxm,bench_blocks_per_kcycle,1562
 vole_fxm,bench_full_load_from_ns,16427
 vole_fxm,bench_full_load_to_ns,22207
-vole_fxm,cell_area_um2,3318.38
+vole_fxm,cell_area_um2,3198.46
 vole_fxm,core_area_um2,53092.7
 vole_fxm,die_area_um2,54156.4
 vole_fxm,excepted_endpoints,1372
 vole_fxm,exceptions,10
-vole_fxm,hold_slack_ns,0.000936
+vole_fxm,hold_slack_ns,0.004284
 vole_fxm,max_delays_ns,1
 vole_fxm,period_ns,1
-vole_fxm,power_mw,296.214
-vole_fxm,setup_slack_ns,0.041659
+vole_fxm,power_mw,296.053
+vole_fxm,setup_slack_ns,0.011067
 vole_fxm,synth_cells,17016
-vole_fxm,timed_endpoints,21006
-vole_fxm,wire_length_um,327956
+vole_fxm,timed_endpoints,21008
+vole_fxm,wire_length_um,315214

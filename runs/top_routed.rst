@@ -25,17 +25,17 @@ The macros are now placed on a 0.432 x 2.16 um grid from the die origin, the cop
 71.28 um (11 M8 strap pitches of 6.48 um, 8.64 um channels), and the SRAM row stands 1.08 um
 above the core edge. The outline became 164.544 x 329.13 um. All floorplan targets pass on T6.
 
-=====================================  ==============  ==============
-figure                                 T4              T6
-=====================================  ==============  ==============
-outline (um)                           166.32 x 332.64 164.544 x 329.13
-copy pitch, channel (um)               72.9, 10.26     71.28, 8.64
-partition pins off track               1,341           0
-SRAM pins off track                    552             0
-placed setup WNS at SS (ps)            +169.2          +166.1
-global route overflow                  0 (T5)          0
-detailed route violations              3,515 (T5)     0 after 7 iterations, 32 min
-=====================================  ==============  ==============
+=====================================  ================  ===========================
+figure                                 T4                T6
+=====================================  ================  ===========================
+outline (um)                           166.32 x 332.64   164.544 x 329.13
+copy pitch, channel (um)               72.9, 10.26       71.28, 8.64
+partition pins off track               1,341             0
+SRAM pins off track                    552               0
+placed setup WNS at SS (ps)            +169.2            +166.1
+global route overflow                  0 (T5)            0
+detailed route violations              3,515 (T5)        0 after 7 iterations, 32 min
+=====================================  ================  ===========================
 
 Sign-off of T6
 --------------

@@ -1,0 +1,205 @@
+Closure runs: scan order, slew at the partition pins, ECO route and the clean run
+=================================================================================
+
+Runs: P7 is the partition flow with the scan reorder stage, built in a working folder and taken
+through a whole ``signoff run signoff/fxm_part.toml``. P8 and T11 are a ``make signoff
+THREADS=8`` of commit f43e6a1 in a clean clone, P9 and T12 the same of commit 3f156ea (the
+checkout moved to 29bafed, a constraint change of the top only, before the first top stage).
+P10 and T13 are ``make signoff THREADS=8 RUN=T13 SIGNOFF_ARGS=--record`` of commit 30d88d8 in a
+clean clone with an empty build folder. E1 to E3 are trials of an incremental ECO route on T9's
+routed database, outside the flow. The build folders and logs of P7 to T12 and E1 to E3 were
+lost with the machine that ran them, so their figures here are those noted from their logs and
+reports while they ran.
+
+Clean runs cut off (P8, T11, P9, T12)
+-------------------------------------
+
+Both clean runs were stopped by the machine's shutdown, and their build folders were lost with
+it. What they had shown by then:
+
+- P8 rebuilt the partition of P4 exactly (``final.v`` identical), and T11's clock tree was
+  identical to T9's. T11 was in its ECO stage when it stopped. The flow of f43e6a1 therefore
+  repeats at eight threads from a clean checkout.
+- P9 gave the same ``final.v`` and clock tree database as P7, and T12 stopped during its
+  detailed route.
+
+Neither reached sign-off, so no figure of theirs is taken anywhere.
+
+Scan chains reordered by clock leaf (P7)
+----------------------------------------
+
+Hold buffers were 9.07% of both levels' cell area on T10 (runs/hold_buffers.rst). The largest
+class was the scan stitch from Q to SI, and most stitches that needed a buffer joined registers
+of two different leaf buffers. A new stage (flow/common/scan_reorder.py, between the clock tree
+and the repair after it) traces each chain from the netlist, groups its registers by the leaf
+buffer that clocks them, and visits the groups out along one half of the chain's band and back
+along the other. The first and last register of each chain and every synchronizer pair keep
+their places.
+
+=========================================  ==============  ==============
+figure                                     before          after
+=========================================  ==============  ==============
+partition stitches across leaf buffers     1,081           213
+top stitches across leaf buffers           3,069           516
+partition hold buffers after tree repair   1,810           1,548
+top hold buffers after tree repair         2,569           1,668
+partition hold cells, routed (P4, P7)      2,096           1,829
+=========================================  ==============  ==============
+
+P7's whole sign-off run passed 28 checks and failed ``record`` alone, because the wire length
+moved by more than 2% (102,040 um against P4's 104,724 um): setup +1.757 ps at SS, hold
++3.986 ps at FF (P6: +1.9 and +5.2 ps), power 61.8 mW at TT, cell area 1,647.7 um2. The hold
+margin at FF fell by 1.2 ps. The figures of runs/signoff.csv were renewed only by the clean run
+P10.
+
+Slew at the partition pins (T10)
+--------------------------------
+
+The partitions' timing views give their input pins no transition limit, so neither the top's
+repair nor sign-off's slew check looks at the nets that drive them. The new transition check of
+``make flat-timing`` (the kit's 320 ps at SS against every pin of the flat design) fails on
+T10's final databases::
+
+    FAIL transition func slow: 50 pins over 320 ps, worst u_part3/input865/A 543.7 ps
+
+and an OpenSTA session of the top with the limit set for the whole design showed 88 partition
+pins over it, the worst ``u_part3/csr_wdata[31]`` at 568.7 ps. These are the nets that cross
+the partition stack from one driver, such as one BUFx2 that drives ``csr_addr[4]`` of three
+partitions. The top SDC now sets ``set_max_transition 320`` on the whole design, so that every
+repair of the top flow sees those pins. T13 is the first run built with it.
+
+Incremental ECO route (T7, E1 to E3)
+------------------------------------
+
+The ECO stage repairs on extracted parasitics and then routes every signal net again. The
+reroute costs about 50 minutes at the top and moves the timing, which caused T9's hold miss.
+Three attempts to route only what the repair touched failed:
+
+- T7 kept the wires of all untouched nets and their guides. The router reported 859,000
+  violations in its first iteration and stopped after 26 minutes with
+  ``checkConnectivity break, net scan_in[19]`` and a segmentation fault.
+- E1 (T9's routed database, four threads) found the changed nets by a signature of each net's
+  pins and their places before and after the repair: 417 cells changed, 758 nets routed again,
+  23,676 kept with their guides cleared, 10,198 guides left. The first iteration reached
+  828,092 violations, with 1,969 ``checkConnectivity`` breaks on nets that the repair had not
+  touched (such as ``u_oh_store*.sram_read_data``), and the router stopped with signal 11 after
+  28.5 minutes at 17 GB.
+- E2 was the control: no repair, one net's wires removed, every other guide cleared. It held
+  297 to 349 violations at 70 to 80% of the first iteration, so the router keeps existing
+  wires by itself.
+- E3 routed again every net whose pin box spans a changed cell as well (4,701 nets, 3,943 of
+  them neighbours, 19,733 kept). It reached 130,157 violations at 50% of the first iteration
+  and 212,950 at 60%, and was stopped.
+
+E2 against E1 places the cause in the repair's changes, not in keeping wires as such. The
+cause itself was not found. Our leading reading is that new and resized cells stand on wires of
+nets that keep them, and that those nets, with their guides cleared, cannot be routed again;
+E3's rule for neighbours did not catch enough of them. A fourth attempt would keep the guides
+of every net from an incremental global route and remove the wires of every net that crosses a
+new or resized cell. It was not run. The ECO stage keeps the full reroute, and the item stands
+in signoff/pending with this record as its cause.
+
+Clean run (P10, T13)
+--------------------
+
+P10 and T13 are the first clean ``make signoff`` to reach the end. The partition took 62
+minutes to its views, 52 of them in detailed routing, and the top 84 minutes from synthesis to
+its routed database and 72 more in the ECO stage, at eight threads. P10 gave the same figures as
+P7 (its sign-off run reads setup +1.757 ps at SS and hold +3.986 ps at FF, as P7's did).
+
+The top's first sign-off run in T13 failed LVS before it had finished::
+
+    FAIL  lvs          1 of 3 items passed, 158 s
+            fail gds/cells: 1 cells differ between the GDS and the database: fxm_part is not drawn as in its library
+
+The top's GDS rule named the partition's GDS through a glob, which make expands when it reads
+the makefile. In a clean checkout the partition had no GDS at that time, so the top was merged
+with ``fxm_part`` as an empty cell (35.4 MB against 55.8 MB with the partition). Every earlier
+top GDS had been built with the partition's GDS already on disk, which is why only the clean
+run showed it. Commit df3b2f4 names the file instead. The run was stopped, the top's GDS was
+removed, and ``make signoff THREADS=8 RUN=T13 SIGNOFF_ARGS=--record`` ran again in the same build
+folder from df3b2f4. Make rebuilt the top's GDS, its views and its pictures and nothing else, since
+no other stage's inputs had changed, and then ran both sign-off runs and the project's scripts
+again. T13's figures below come from that second pass, so the sign-off does not come from one
+uninterrupted ``make signoff``.
+
+The top's flow reports on the extracted parasitics:
+
+=========================================  ==========  ==========
+figure                                     before ECO  after ECO
+=========================================  ==========  ==========
+setup WNS, func, SS (ps)                   +18.1       +11.1
+hold WNS, func, FF (ps)                    +2.0        -1.3
+slew pins over 320 ps at SS                1           --
+hold buffers added by the ECO              --          108
+=========================================  ==========  ==========
+
+The worst slew before the ECO was 372.9 ps at place4104/A. The swap stage then made 59 cells
+faster and 6 slower, and made no change at the clock leaves, so the leaf-buffer rule was not
+used in T13. Its slack after the swaps is read by sign-off, not by the flow (a session after
+swapMaster reads wrong slacks).
+
+Hold cells in the final databases, counted as the ``hold_`` rows of cells.rpt (``make
+fxm_part-report`` and ``make vole_fxm-report``), against T10 and P4:
+
+=========================================  ==============  ==============
+figure                                     T10 (P4)        T13 (P10)
+=========================================  ==============  ==============
+partition hold cells                       2,096           1,829
+top hold cells                             3,127           1,782
+standard cells, 4 partitions and the top   75,403          73,172
+=========================================  ==============  ==============
+
+Sign-off of the second pass (``make signoff``, log lines)::
+
+    SIGNOFF PASS fxm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vole_fxm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` wrote the figures to runs/signoff.csv rather than compare them, since the run was
+made with ``--record``. The runs with ``--release`` that follow compare them.
+
+========================================  ==============  ==============
+sign-off figure                           T10 (P6)        T13 (P10)
+========================================  ==============  ==============
+top setup WNS, SS (ps)                    +41.7 (shift)   +11.1 (func)
+top hold WNS, FF (ps)                     +0.9            +4.3
+top worst data slew, SS (ps)              307.5           291.6
+top clock slew, TT (ps)                   31.1            43.0
+top core_clk port skew, SS (ps)           23.1            20.8
+top cell area (um2)                       3,318.4         3,198.5
+partition setup WNS, SS (ps)              +1.9            +1.8
+partition hold WNS, FF (ps)               +5.2            +4.0
+partition cell area (um2)                 1,669           1,647.7
+========================================  ==============  ==============
+
+The top's setup margin fell from +65.2 ps in ``func`` to +11.1 ps, on
+``u_align.rotation[0]_reg`` to ``u_deinterleave.part_block[115]_reg/D``, after the ECO's
+reroute (+18.1 ps before it). The worst top hold is now an SRAM input
+(``u_oh_store1.link_data[14]_reg`` to ``wd_in[14]``, +4.3 ps), and the worst partition hold a
+scan input (``scan_in[0]`` to ``u_oh_lock.block_q[8]_reg/SI``, +4.0 ps). Both miss the issue's
+aim of +5 ps at FF. The worst data slew of 291.6 ps at SS (place4895/A) misses the aim of
+250 ps; the repeaters at the partition pins that the aim asks for were not built.
+
+The project's scripts on the same databases (``make signoff``, second pass):
+
+========================================  ==============  ==============
+figure                                    T10             T13
+========================================  ==============  ==============
+flat setup WNS, func, SS (ps)             +65.2           +11.1
+flat setup WNS, shift, SS (ps)            +46.2           +11.4
+flat hold WNS, FF, both modes (ps)        +0.9            +0.4
+flat pins over 320 ps at SS               50              0
+least flat transition slack, SS (ps)      -223.7          +15.7
+largest insertion, SS (ps)                533.8           547.0
+skew across both levels, SS / FF (ps)     67.8 / 77.3     94.1 / 86.1
+hold buffers, share of cell area          9.07%           7.24%
+========================================  ==============  ==============
+
+The top SDC's transition limit cleared every partition pin (50 over at T10, worst 543.7 ps; the
+least slack is now 15.7 ps). Hold buffers fell to 7.24% of both levels' cell area (9,789.4 um2,
+``make clock-report``), under the aim of 8%. Flat hold at FF is +0.4 ps, on
+``u_deinterleave.part_block[155]_reg`` to ``u_part1/u_oh_lock.block_q[23]_reg/D`` (a partition
+``in_`` input), against the aim of +5 ps. Skew across both levels rose to 94.1 ps at SS, within
+the limit of 100 ps. The ECO's reroute moved the partition pins' clock arrivals from 258.3 to
+263.1 ps before it to 266.8 to 276.9 ps after it, and the trunk was balanced against the
+former. Both follow from the full reroute that the incremental ECO was to remove.
