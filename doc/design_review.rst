@@ -7,9 +7,10 @@ at review time. Findings R1 to R8 come from the design review of the plan and C1
 second review. Each fix is now part of "Vole-FXM specification" or "Vole-FXM interface".
 
 The last column names the bench runs by their ``+test=`` names (designs/fxm_part.json for
-``fxm_part_tb``, design.json for ``vole_fxm_tb``) and the make targets that cover each finding.
-Every bench run named here passes in ``make bench``. Where a covering check has not been run
-yet, the column says so.
+``fxm_part_tb``, design.json for ``vole_fxm_tb``), the proofs and the runs that cover each
+finding. Every bench run named here is in those lists, so ``make bench`` and sign-off's bench
+check run it. Layout figures come from the final run (P10 and T13). Where nothing covers a case,
+the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +69,11 @@ yet, the column says so.
      - The split becomes 0.5% in the partition and 2.5% in the top. Bumps of about 40 um pitch
        per rail with pad-sized feed regions, a bump row over each SRAM row, and M8 and M9 straps
        of at least 1.6 um.
-     - Sign-off ir check of each level's routed run. The partition gives 0.48% on VDD (first
-       whole run, ``make fxm_part-signoff``, an estimate on the SRAMs' typical-only power). The
-       top's check, with the bump plan as ``[power]`` sources in signoff/vole_fxm.toml, waits
-       for the routed top.
+     - Sign-off ir check of each level's routed final run, with the bump plan as ``[power]``
+       sources in signoff/vole_fxm.toml: partition 0.499% VDD and 0.359% VSS,
+       top 1.10% VDD and 0.90% VSS, both estimates
+       on the SRAMs' typical-only power. The check on the top floorplan before the partitions
+       were routed, which the finding proposed, was not run.
    * - R5
      - With 14-bit values, adding, comparing against ``P`` and ``2P``, and subtracting ``nP`` puts
        two or three carry chains in series, 1230 to 1760 ps with register overhead at about 38 ps
@@ -79,9 +81,11 @@ yet, the column says so.
      - high
      - The three sums are formed in parallel, ``n`` comes from two sign bits and selects the next
        ``acc`` and the precomputed pointer, so the stage has one carry chain.
-     - Placed timing of ``fxm_part`` at SS (run P2, +10.4 ps over all paths). Every
-       ``fxm_part_tb`` run predicts ``n`` from the bench's own accumulator in each payload cycle
-       and checks exactly ``C`` blocks per frame.
+     - Placed timing of ``fxm_part`` at SS (run P2, +10.4 ps over all paths) and sign-off
+       slack of the final partition (+1.8 ps in ``func`` at SS).
+       Every ``fxm_part_tb`` run predicts ``n`` from the bench's own accumulator in each payload
+       cycle and checks exactly ``C`` blocks per frame. No proof shows the restructured form
+       equal to ``acc + 2C - nP``; only simulation checks it.
    * - R6
      - ``FRAME_CYCLES`` goes from 1168 to 584 at frame cycle 700. An equality end test never fires
        until the counter wraps, and ``P`` falls below the announced ``C``.
@@ -111,8 +115,11 @@ yet, the column says so.
      - medium
      - On ports that reach a top port the outside delay comes out first, giving ``odu_`` an output
        delay of 0.75 ns. Inner interfaces keep a 50 ps skew reserve and OCV before the split.
-     - ``make flat-timing`` at SS over both levels, with no negative ``odu`` slack at the top.
-       Not yet run, because the top is not routed.
+     - ``make flat-timing`` at SS over both levels on the final run, with the ``odu_`` slack of
+       each copy in "Vole-FXM partition port budgets"
+       (+242.7 ps on ``u_part0``).
+       ``make integration-timing`` times the top's ``oduI_`` ports against the framer's 500 ps
+       at chip level (+170.5 ps, ``odu0_block_count``).
    * - C1
      - All four partitions are locked and aligned. One bit error makes an overhead block of
        instance 2 read as instance 3, and acting on any mismatch rotates and restarts all four
@@ -145,10 +152,11 @@ yet, the column says so.
      - Port delays at both levels count from the mean clock arrival at the port registers. The
        PHY and framer must see a clock aligned to that arrival, whose latency per corner
        "Vole-FXM integration notes" gives once the tree is built.
-     - Sign-off timing at both levels (port budgets and skew at port registers). The
-       partition's first whole run failed on setup and hold, as "Vole-FXM specification"
-       records, and the top has not been run. ``make flat-timing`` and the latency table of
-       ``make clock-report`` wait for the routed top.
+     - Sign-off timing at both levels on the final run (port budgets, and skew at the port
+       registers in the clocks check: 35.7 ps at FF, limit 50 ps).
+       ``make flat-timing`` over both levels, "Vole-FXM clock latency" from ``make
+       latency-table``, and ``make integration-timing``, which fails when the stated latency
+       moves by 100 ps either way.
    * - C4
      - Instance 0 announces ``C = 1825`` for a 1168-cycle frame, and ``in_restart`` pulses after
        about 780 blocks. Clearing the frame counter, ``C`` and ``acc`` sends 780 of the 1825
@@ -167,21 +175,34 @@ frame, the read latency of four cycles, at most two blocks per instance per cycl
 pattern, the outline and partition utilization, the pin pitches, the bank channel routing, the
 hold-buffer and SLVT shares and the idle power ratio. The bank argument is now proved
 (``make formal``, k-induction) and asserted in every simulation, with ``fxm_part_tb +test=banks``
-at two writes and two reads per cycle in two seeds.
+near two writes and two reads per cycle (1.94 blocks a cycle in, 2,263 blocks in a 1168-cycle
+frame out) in two seeds.
 
-Several of the review's estimates differ from what was later measured:
+Several of the review's estimates differ from what was measured:
 
-========================================  ============  ==========================================
-item                                      estimate      measured
-========================================  ============  ==========================================
-partition cells                           24,000        10,863 (``make fxm_part-synth``)
-hold buffers, partition                   about 6%      9.2% (``make fxm_part-report``)
-idle power ratio                          3 to 5%       11.19% partition, 19.49% top before the
-                                                        leaf gates (``make power-ratio``)
-partition clock latency at SS             270 ps        221 to 277 ps (``make fxm_part-report``)
-SLVT share, partition                     under 35%     5.9% routed (``make fxm_part-report``)
-========================================  ============  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
 
-The smaller partition changed the outline (now 164.544 x 329.13 um, with the copy pitch on the
-track grid) but not the architecture. The top's idle ratio was answered with leaf clock gates, a
-level that the plan already had, and the ratio is to be measured again.
+   * - item
+     - estimate
+     - measured
+   * - partition cells
+     - 24,000
+     - 10,863 (``make fxm_part-synth``)
+   * - hold buffers
+     - about 6%
+     - 7.24% of both levels (``make clock-report``)
+   * - idle power ratio
+     - 3 to 5%
+     - partition 10.40%, top with partitions 11.30% (``make power-ratio``)
+   * - partition clock latency at SS
+     - 270 ps
+     - 185.0 to 269.9 ps (``make clock-report``)
+   * - SLVT share, partition
+     - under 35%
+     - 6.0% (777 of 12,907 cells, routed)
+
+The smaller partition changed the outline ("Vole-FXM specification", section "Floorplan") but
+not the architecture. The top's idle ratio, 19.49% before the leaf clock gates (run T3), was
+answered with leaf clock gates, a level that the plan already had.

@@ -4,11 +4,13 @@ Vole-FXM integration notes
 Vole-FXM is one hard block of 164.544 x 329.13 um, placed four times on the chip, once per
 400GBASE-R PHY. It takes the PHY's eight-lane block bus on its west edge and drives four ODU4
 payload streams to the ODU framer on its east edge. Its ports, registers and resets are given in
-"Vole-FXM interface" and its structure in "Vole-FXM specification".
+"Vole-FXM interface" and its structure, outline and budgets in "Vole-FXM specification".
 
-The block is not signed off. The partition ``fxm_part`` is routed and has been through one
-whole sign-off run, and the top ``vole_fxm`` is placed with its scan chains. The figures below
-say which run gave them, and what has not been measured yet is named as such.
+The views handed over come from the final run, P10 for the partition ``fxm_part`` and T13 for
+the top ``vole_fxm`` with its four partition copies. Its sign-off verdict is
+SIGNOFF PASS with 29 checks passed for the top
+and SIGNOFF PASS with 28 checks passed for the
+partition ("Vole-FXM specification", section "Sign-off").
 
 Placement
 ---------
@@ -24,7 +26,7 @@ Placement
 - North edge: no pins.
 
 The block routes signals on M2 to M7. M8 and M9 carry its power mesh, and its supply pins are
-the M9 straps, fed from bumps (section "Power").
+the M9 straps, fed from bumps (section "Power and bumps").
 
 Clocks
 ------
@@ -37,36 +39,36 @@ clock          func       shift     relation
 =============  =========  ========  ==========================================
 
 Every port delay counts from the mean clock arrival at the block's registers, not from the clock
-pin. The PHY must therefore launch on a clock aligned to the mean core_clk arrival inside the
-block, and the framer must capture on a clock aligned to the same mean arrival. The register
-port counts from the mean reg_clk arrival in the same way. The insertion delay inside the block
-is at most 600 ps by requirement, so that alignment is a delay of at most 600 ps after the
-``core_clk`` pin.
+pin ("Vole-FXM specification", section "Port budgets"). The PHY must therefore launch on a clock
+that arrives at its registers this much after the ``core_clk`` pin of the block, and the framer
+must capture on a clock aligned to the same arrival. The register port counts from the mean
+``reg_clk`` arrival in the same way. These are the means over the top's registers that the
+hand-off SDC counts from:
 
-The latency per corner comes from ``make clock-report`` on the routed flat design (run T10), in
-build/flat/clock_latency.txt with a line for each of the 36 SRAMs. Arrivals are early and late
-with the SDC's 5% derates, in ps from the ``core_clk`` pin:
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
 
-=========  ==============  ==============  ==============  ==============
-corner     level           clock pin       sinks           inside
-=========  ==============  ==============  ==============  ==============
-SS         vole_fxm        --              409.6 to 531.4  --
-SS         u_part0         230.6 to 264.0  416.5 to 533.8  186.0 to 269.8
-SS         u_part1         229.8 to 263.0  415.7 to 532.8  185.9 to 269.8
-SS         u_part2         224.2 to 257.4  410.0 to 527.0  185.8 to 269.6
-SS         u_part3         222.9 to 255.8  408.6 to 525.4  185.7 to 269.6
-FF         vole_fxm        --              248.6 to 341.6  --
-FF         u_part0         161.1 to 184.4  277.7 to 359.1  116.6 to 174.7
-FF         u_part1         160.3 to 183.4  276.9 to 358.1  116.6 to 174.7
-FF         u_part2         156.8 to 179.8  273.4 to 354.4  116.5 to 174.6
-FF         u_part3         155.7 to 178.4  272.2 to 352.9  116.5 to 174.6
-=========  ==============  ==============  ==============  ==============
+   * - corner
+     - ``core_clk``
+     - ``reg_clk``
+   * - SS
+     - 457.7 ps
+     - 132.0 ps
+   * - TT
+     - 345.9 ps
+     - 97.2 ps
+   * - FF
+     - 282.2 ps
+     - 77.9 ps
 
-The top's four SRAMs see 419.7 to 486.8 ps at SS and 263.3 to 307.5 ps at FF. The skew across
-both levels, read from the late arrivals, is 67.8 ps at SS and 77.3 ps at FF (limit 100 ps); the
-largest insertion is 533.8 ps at SS. Sign-off takes the mean core_clk arrival at the port
-registers as the alignment delay that the PHY and framer clocks need; run T6 gave 427.8 ps at
-SS, 322.1 ps at TT and 262.1 ps at FF, and that figure has not been read again from T10.
+The arrivals at every partition, register group and SRAM, early and late at SS and FF, are in
+"Vole-FXM clock latency", which ``make latency-table`` writes from the routed flat design. The
+largest insertion delay is 547.0 ps at SS and the skew across both levels 94.1 ps at SS and
+86.1 ps at FF (limits in "Vole-FXM specification", section "Clock distribution").
+
+Port budgets
+------------
 
 ============================  =========================  ==========
 port                          budget outside the block   clock
@@ -74,11 +76,40 @@ port                          budget outside the block   clock
 ``phy_block``, ``phy_valid``  0.45 ns input delay        core_clk
 ``oduI_`` (all)               0.50 ns output delay       core_clk
 register port                 2.0 ns each way            reg_clk
-scan ports (shift)            2.0 ns each way            chain's clock
+scan ports (``func``)         0.2 ns each way            chain's clock
+scan ports (``shift``)        2.0 ns each way            chain's clock
 ============================  =========================  ==========
 
 Minimum delays are 0 at every port. Both resets are asynchronous at the pins and have no hold
-relation to a clock edge.
+relation to a clock edge. The budgets inside the block, between the top and its partition
+copies, are in "Vole-FXM partition port budgets", which ``make partition-budgets`` writes with
+each copy's flat slack.
+
+Chip-level timing of the edges
+------------------------------
+
+``make integration-timing`` (scripts/integration_timing.tcl) checks that the block can be placed
+between the PHY and the framer with no timing change at either edge. A chip netlist
+(tests/integration/chip_netlist.py) puts the block, read from its hand-off Liberty, between
+outside registers on every PHY, framer, register-port and scan port. The outside clocks pass
+through one buffer that takes the stated latency of the table above, derated like any clock
+path, and each outside wire takes exactly the budget of section "Port budgets" at ``-max`` and 0
+at ``-min``. Each mode is timed at SS and FF against a flat session of both levels on their
+extracted parasitics, and every port group must have a setup and a hold path with no negative
+slack. The stated latency must agree within 0.5 ps with the mean that the hand-off SDC counts
+from, and moved by 100 ps either way it must fail.
+
+=========  ======  ==============================================================================================
+mode       corner  worst edge slack, setup / hold
+=========  ======  ==============================================================================================
+``func``   SS      +170.5 ps (``odu0_block_count``) / +64.4 ps (``phy_block``)
+``func``   FF      +281.4 ps (``odu0_block_count``) / +23.8 ps (``scan_in``)
+``shift``  SS      +7,402.3 ps (``scan_out``) / +64.4 ps (``phy_block``)
+``shift``  FF      +7,608.7 ps (``scan_out``) / +23.8 ps (``scan_in``)
+=========  ======  ==============================================================================================
+
+The chip-level slack of each group against the flat slack is listed in the same reports, and the
+two cases with the latency moved by 100 ps are in build/integration/moved.
 
 Resets
 ------
@@ -88,74 +119,84 @@ The block synchronizes both resets.
 - ``core_rst_n`` must be held for at least 16 core_clk cycles with core_clk running.
 - ``reg_rst_n`` must be held for at least 8 reg_clk cycles with reg_clk running.
 - The two may be asserted and released in either order, alone or together.
-- PHY blocks are discarded during ``core_rst_n`` and for 8 cycles after it rises. A register
-  request raised during either reset waits until both sides are out of reset.
+- After ``core_rst_n`` rises, the PHY input and the register bus stay closed for 10 core_clk
+  cycles. A register request raised during either reset waits until both sides are out of
+  reset.
 
-After ``core_rst_n`` every instance is unprovisioned and the framer outputs are idle. Software
-then programs each partition and sets ``CTRL.ENABLE``. Until the top confirms an instance's
-number, its stream carries replacement blocks, and confirmation takes at most
-``64 x OH_SPACING`` of that instance's blocks plus 64 cycles. The details are in "Vole-FXM
-interface", sections "Resets" and "Alignment at the top".
+After ``core_rst_n`` every instance is unprovisioned and the framer outputs are idle, and PHY
+blocks are discarded until an instance is provisioned. Software then programs each partition
+and sets ``CTRL.ENABLE``. Until the top confirms an instance's number, its stream carries
+replacement blocks, and confirmation takes at most ``64 x OH_SPACING`` of that instance's blocks
+plus 64 cycles. The details are in "Vole-FXM interface", sections "Resets" and "Alignment at the
+top".
 
-Hand-off views
---------------
+Power and bumps
+---------------
 
-The hand-off consists of these views of ``fxm_part`` and ``vole_fxm``, built by make from the
-repository:
-
-================================  ================================  ================================
-view                              fxm_part                          vole_fxm
-================================  ================================  ================================
-GDS                               ``fxm_part.gds``                  ``vole_fxm.gds``
-LEF abstract                      ``fxm_part.lef``                  ``vole_fxm.lef``
-Liberty, SS, TT and FF            ``fxm_part_slow.lib``,            ``vole_fxm_slow.lib``,
-                                  ``fxm_part_typical.lib``,         ``vole_fxm_typical.lib``,
-                                  ``fxm_part_fast.lib``             ``vole_fxm_fast.lib``
-gate-level netlist                ``fxm_part.v``                    ``vole_fxm.v``
-SDC                               ``fxm_part.sdc``                  ``vole_fxm.sdc``
-SPEF, SS, TT and FF               ``fxm_part_slow.spef``,           ``vole_fxm_slow.spef``,
-                                  ``fxm_part_typical.spef``,        ``vole_fxm_typical.spef``,
-                                  ``fxm_part_fast.spef``            ``vole_fxm_fast.spef``
-clock latency table               build/flat/clock_latency.txt, both levels, ``make clock-report``
-================================  ================================  ================================
-
-``make fxm_part-views`` writes the partition's views into build/fxm_part/views and ``make
-vole_fxm-views`` the top's into build/vole_fxm/views, each Liberty file in a session of its own.
-Note these points about them:
-
-- The fakeram macros have no layout in the kit, so they are empty cells in the GDS, and a
-  layout check sees only their LEF pins. The top's GDS holds the partition's GDS four times.
-- The three SPEF files of a level come from one set of RC rules, so they carry the same
-  parasitics. The top's SPEF ends at each partition pin, and each copy takes the partition's
-  SPEF at its instance path.
-- The partition's views are those of run P4, whose sign-off runs P4, P5 and P6 gave SIGNOFF PASS.
-  The top's views are those of run T10, which gives SIGNOFF PASS ("Vole-FXM specification",
-  section "Sign-off").
-
-Power
------
-
-Take these figures for the SRAMs at full load (estimates):
-
-=================  ======  ==========  ========
-macro              count   each        total
-=================  ======  ==========  ========
-fakeram7_256x34    32      4 mW        128 mW
-fakeram_256x64     4       6 mW        24 mW
-=================  ======  ==========  ========
-
-That is 152 mW, or 217 mA at 0.7 V, before standard-cell power. One partition drew 61.85 mW at
-TT on the workload run (first whole sign-off run), of which 55.05 mW is its eight SRAMs taken
-from their typical-only Liberty, so this figure is an estimate. The whole block drew 296 mW on
-the same run at the top (run T6), 283 mW of it in macros, the partitions counted with their own
-run.
-
-The block takes 3% static IR drop from its bumps to its cells, 2.5% in the top and 0.5% in the
-partitions. The routed partition drops 0.48% on VDD and 0.36% on VSS, and the routed top 1.10%
-(7.7 mV, run T6), both estimates on the same SRAM power. The block expects its bumps as
-signoff/vole_fxm.toml lists them in ``[power]``:
+The static IR drop from the bumps to the cells is shared between the top and its partitions as
+"Vole-FXM specification", section "IR budget", derives, and the same section gives the SRAM
+power that the analysis assumes. The block expects its bumps as signoff/vole_fxm.toml lists them
+in ``[power]``:
 
 - 72 bumps of 16 um, 36 per rail, in nine rows. One row is over the south band's SRAMs, and each
   partition has one over its SRAM row and one half a copy pitch (35.64 um) below it.
 - Along a row the rails alternate every 20 um, so each rail is fed on a grid of about 40 um.
 - Each bump feeds the two M9 straps of its rail under its pad, at points 2 um apart.
+
+On the final run the block draws 296.05 mW
+at TT on the workload run and drops 1.10% VDD and 0.90% VSS
+in the top and 0.499% VDD and 0.359% VSS in a
+partition. These are estimates, because the SRAM power comes from the macros' typical-only
+Liberty. Idle power is 11.30%
+of full load for the standard cells.
+
+Hand-off views
+--------------
+
+``make handoff RUN=<run>`` (scripts/handoff.py) collects the views of both levels from the build
+folder into build/handoff. It never rebuilds a view, so it cannot start a layout stage, and it
+stops when an input is missing.
+
+=====================  ==========================================  ==========================================
+view                   fxm_part                                    vole_fxm
+=====================  ==========================================  ==========================================
+GDS                    ``fxm_part.gds``                            ``vole_fxm.gds``
+LEF abstract           ``fxm_part.lef``                            ``vole_fxm.lef``
+Liberty, SS, TT, FF    ``fxm_part_slow.lib``,                      ``vole_fxm_slow.lib``,
+                       ``fxm_part_typical.lib``,                   ``vole_fxm_typical.lib``,
+                       ``fxm_part_fast.lib``                       ``vole_fxm_fast.lib``
+gate-level netlist     ``fxm_part.v``                              ``vole_fxm.v``
+SPEF, SS, TT, FF       ``fxm_part_slow.spef``,                     ``vole_fxm_slow.spef``,
+                       ``fxm_part_typical.spef``,                  ``vole_fxm_typical.spef``,
+                       ``fxm_part_fast.spef``                      ``vole_fxm_fast.spef``
+SDC, per mode and      ``fxm_part_func_slow.sdc`` and the other    ``vole_fxm_func_slow.sdc`` and the other
+corner                 five                                        five
+clock arrivals         ``clock_arrival.tsv``, both levels
+manifest               ``manifest.tsv``, both levels
+=====================  ==========================================  ==========================================
+
+Note these points about them:
+
+- Each Liberty model is written in a session of its own, one corner each, from the level's SDC
+  without a driving cell on the ports, which the model would otherwise count into every arc.
+- The netlist leaves out taps, fill and decap cells.
+- The kit has one set of extraction rules, so the three SPEF files of a level carry the same
+  parasitics. The top's SPEF ends at each partition pin, and each copy takes the partition's SPEF
+  at its instance path.
+- Each SDC is written from the level's SDC on its final database and SPEF, for one mode and
+  corner. The port delays, which the project's SDC refers to the register nearest the mean
+  arrival, are resolved into plain delays from the clock pin (the budget plus or less that
+  register's arrival), so the hand-off SDC names only ports, clocks and library cells. A second
+  session reads it back and must time every port group within 0.05 ps of the first.
+- ``clock_arrival.tsv`` gives, for each level, mode, corner and clock, the mean arrival, the
+  reference register and its early and late arrival.
+- ``manifest.tsv`` lists every file with its kind, level, corner, mode, size, SHA-256, the commit
+  and whether the checkout was clean, and the run. On the final run it lists
+  31 files from commit df3b2f4, marked dirty because the run's checkout held the renewed runs/signoff.csv and pictures before they were committed.
+- The fakeram macros have no layout in the kit, so they are empty cells in the GDS, and a layout
+  check sees only their LEF pins. The top's GDS holds the partition's GDS four times.
+- The SRAM timing views are typical only, so timing at the SRAM pins is an estimate at every
+  corner.
+
+The clock latency table per partition and SRAM ("Vole-FXM clock latency") and the partition port
+budgets ("Vole-FXM partition port budgets") are committed with the repository.

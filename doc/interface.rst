@@ -393,17 +393,21 @@ Resets
 ==============  ========================  ==========================================================
 reset           minimum length            effect of this reset alone
 ==============  ========================  ==========================================================
-``core_rst_n``  16 core_clk cycles, with  every core_clk register of both levels takes its reset
-                core_clk running          value; partitions are unprovisioned, the alignment is
-                                          cleared and the overhead stores' contents are undefined
+``core_rst_n``  16 core_clk cycles, with  every core_clk register of both levels that has a reset
+                core_clk running          takes its reset value; partitions are unprovisioned, the
+                                          alignment is cleared and the overhead stores' contents
+                                          are undefined
 ``reg_rst_n``   8 reg_clk cycles, with    the reg_clk side of the register port returns to idle;
                 reg_clk running           core_clk registers keep their values
 ==============  ========================  ==========================================================
 
-No port accepts a transfer while the logic behind it is in reset. PHY blocks are discarded
-during ``core_rst_n`` and for 8 cycles after it rises. A register request raised during either
-reset, or in the first cycle after it ends, is held by the requester as usual and is performed
-once both sides are out of reset; ``reg_ack`` stays low until then.
+No port accepts a transfer while the logic behind it is in reset. The PHY input and the
+register bus stay closed for 10 core_clk cycles after ``core_rst_n`` rises (two synchronizer
+stages and an 8-cycle count), so the partitions are out of reset before a transfer reaches
+them. PHY blocks are discarded during ``core_rst_n`` and until an instance is provisioned after
+it. A register request raised during either reset, or in the first cycle after it ends, is held
+by the requester as usual and is performed once both sides are out of reset. ``reg_ack`` stays
+low until then.
 
 Requests that meet
 ------------------

@@ -203,3 +203,24 @@ least slack is now 15.7 ps). Hold buffers fell to 7.24% of both levels' cell are
 the limit of 100 ps. The ECO's reroute moved the partition pins' clock arrivals from 258.3 to
 263.1 ps before it to 266.8 to 276.9 ps after it, and the trunk was balanced against the
 former. Both follow from the full reroute that the incremental ECO was to remove.
+
+``make hold-buffers`` on T13's final databases classifies every hold buffer (the T10 table is in
+"Hold buffers and long nets"):
+
+==============================  ==================  ==================
+class, cells (area um2)         partition (P10)     top (T13)
+==============================  ==================  ==================
+scan stitch, same leaf          509 (37.11)         0 (0.00)
+scan stitch, same branch        65 (4.74)           9 (0.86)
+scan stitch, across subtrees    71 (5.18)           218 (21.84)
+functional                      13 (0.95)           44 (4.26)
+partition edge                  406 (29.60)         1,068 (105.94)
+SRAM input                      755 (55.04)         441 (42.24)
+reset and test                  10 (0.74)           2 (0.20)
+share of the level's cell area  8.09%               5.48%
+==============================  ==================  ==================
+
+The stitches across leaf buffers now take 5.2 and 21.8 um2. The largest classes left are the
+SRAM data inputs of the partition (the typical-only view's flat 50 ps hold) and the partition
+edge at the top, which were not worked on. The top has 154 data nets over 200 ps at SS and none
+over 320 ps.

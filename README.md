@@ -4,74 +4,130 @@ Vole-FXM is the FlexE-to-OTN instance mapper of a packet-optical transport chip.
 eight-lane 66b block stream of one 400GBASE-R PCS, which carries four interleaved 100G FlexE
 instances, strips pad blocks, deinterleaves the instances and delivers each one on the ODU4
 payload grid to its ODU framer, with sigma-delta justification. The top level `vole_fxm` holds
-four copies of the hardened partition `fxm_part` and four 256x64 overhead SRAMs; each partition
-holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7 at 1.0 GHz.
+four copies of the hardened partition `fxm_part` and four 256x64 overhead SRAMs, and each
+partition holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7 at 1.0 GHz.
+The block is 164.544 x 329.13 um and the partition 130.896 x 62.640 um, as
+`doc/specification.rst` derives.
 
-**Status: both levels give SIGNOFF PASS.** The partition `fxm_part` passes on run P6 (29 checks,
-on the database of P4) and the top level `vole_fxm` with its four partition copies on run T10
-(29 checks). The project's own measurements on the routed flat design pass as well: flat setup
-and hold at SS and FF, insertion delay, skew across both levels and hold-buffer share. The
-thinnest margin is hold at FF, +0.9 ps on one scan path of the top. The table says what has been
-measured and by which run; `runs/runs.rst` lists the runs and `signoff/pending` the open items.
+![vole_fxm, routed (run T13)](runs/vole_fxm_overview.png)
 
-![vole_fxm, routed (run T10)](runs/vole_fxm_layout.png)
+The figures below come from the clean run of `make signoff THREADS=8`: run P10 for the partition
+and run T13 for the top with its four partition copies. Every layout stage was built from an empty build
+folder at commit 30d88d8. The top's GDS lacked the partition's layout there, so after the fix
+in df3b2f4 the same `make signoff` ran again in that build folder, and rebuilt only the top's
+GDS, views and pictures before both sign-off runs and the project's scripts
+("Closure runs: scan order, slew at the partition pins, ECO route and the clean run"). The
+sign-off command gives
+SIGNOFF PASS with 28 checks passed for
+`fxm_part` and SIGNOFF PASS with 29 checks passed
+for `vole_fxm`. `runs/runs.rst` lists every run, and `runs/history.rst` the figures of the runs
+before this one.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 29 checks, setup +1.9 ps at SS, hold +5.2 ps at FF | P6, `signoff run signoff/fxm_part.toml` |
-| SIGNOFF PASS, top | required | PASS, 29 checks, setup +41.7 ps (shift, SS), hold +0.9 ps (FF), 0 slew pins over, DRC and LVS clean | T10, `signoff run signoff/vole_fxm.toml` |
-| flat setup and hold, both levels, SS and FF | close | setup +65.2 ps (SS), hold +0.9 ps (FF), 0 unannotated drivers | T10, `make flat-timing` |
-| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 533.8 ps at SS | T10, `make clock-report` |
-| skew across both levels | at most 100 ps | 67.8 ps at SS, 77.3 ps at FF | T10, `make clock-report` |
-| hold buffers | under 10% of cell area | 9.07% of both levels | T10, `make clock-report` |
-| partition cells | 24,000 planned | 10,863 | P4 synthesis |
-| top's own cells | 16,000 planned | 17,016 at synthesis, 22,659 placed with tree, repair and hold buffers | T10 |
-| SLVT share | at most 35% | 5.9% partition, 4.4% top (routed) | P4, T10 |
-| partition utilization | 54% at start | 54% start, 59.2% routed | P4 |
-| IR drop, top and partition | 2.5% and 0.5% | top 1.10% (T10), partition 0.47% (estimates on the SRAMs' stated power) | T10, P4 |
-| workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | `make bench` |
-| mutants, partition | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | P4 |
-| mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | `make bench` |
-| idle to full standard-cell power | at most 15% | partition 10.42% (P4 final database), top with partitions 11.19% (T10 final database); clock trees included | `make power-ratio` |
-| no unknown control output after reset | none | none in 400 cycles | `make xprop` |
-| scan shift through every chain | all chains | 4 of 4 partition, 21 of 21 top (partition chains through a one-flop stand-in at the top) | `make scan-shift` on placed databases |
+| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 28 checks, setup +1.8 ps (func, SS), hold +4.0 ps (FF) | P10, `signoff run signoff/fxm_part.toml` |
+| SIGNOFF PASS, top | required | PASS, 29 checks, setup +11.1 ps (func, SS), hold +4.3 ps (FF), 0 slew pins over, DRC and LVS clean | T13, `signoff run signoff/vole_fxm.toml` |
+| flat setup and hold, both levels, SS and FF | close | setup +11.1 ps (func) and +11.4 ps (shift) at SS, hold +0.4 ps (FF, both modes), 0 unannotated drivers | T13, `make flat-timing` |
+| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 547.0 ps at SS | T13, `make clock-report` |
+| skew across both levels | at most 100 ps | 94.1 ps at SS, 86.1 ps at FF | T13, `make clock-report` |
+| hold buffers | under 10% of cell area | 7.24% of both levels | T13, `make clock-report` |
+| idle to full standard-cell power | at most 15% | partition 10.40%, top with partitions 11.30%, clock trees included | P10, T13, `make power-ratio` |
+| SLVT share | at most 35% | 6.0% partition, 4.6% top (routed) | P10, T13 |
+| IR drop, partition and top | 0.5% and 2.5% (estimates) | partition 0.499% VDD, 0.359% VSS, top 1.10% VDD, 0.90% VSS (estimates) | P10, T13 |
+| partition utilization at the start | 54% | 53.97% (cells and macros over core), free-row density 39.4% | P10 floorplan |
+| die area | at most 8,200 and 54,160 um2 | 8,199.3 and 54,156.4 um2 | P10, T13 |
+| size, placed cells of both levels | 112,000 estimated | 73,172 (4 x 12,907 + 21,544), routed | P10, T13 |
+| workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | T13, sign-off bench |
+| mutants caught | 85% of 30, 70% of 20 control | partition 28 of 30, 19 of 20 control, top 29 of 30, 16 of 20 control | T13, sign-off mutants |
+| coverage | 90% of lines and branches | partition lines 99.5%, branches 99.6%, top lines 99.4%, branches 97.6% | T13, sign-off coverage |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top, the partition netlist in every copy | T13, `make scan-shift` |
+| no unknown control output after reset | none | no unknown control output in 400 cycles | T13, `make xprop` |
+| chip-level timing of the edges, hand-off Liberty | no negative slack | PASS in both modes at SS and FF, worst setup +170.5 ps (func SS), worst hold +23.8 ps (FF); the latency moved by 100 ps fails | T13, `make integration-timing` |
+| hand-off views | every view, SDC replayed alike | 31 files, every mode and corner replayed alike | T13, `make handoff` |
 
-Open items with their figures stand in `signoff/pending`.
+## Closed and open
 
-The RTL is frozen at the commit that adds this line: from here an RTL change needs a reason
-from a report, a review or a failing test. One change has been made since, to the holding
-register's assertion in `fxm_bank`, which sign-off's gate-level runs of the routed top fired
-before the first reset; the synthesized netlist is unchanged. The partition outline is 130.896 x
-62.640 um (54% of the synthesized cell and macro area at the start) and the top outline 164.544 x
-329.13 um, set by the partition stack, the pin edges and the track grid; `doc/specification.rst`
-derives both.
+Closed on the final run: sign-off of the partition and of the top, flat setup and hold,
+insertion delay, skew, hold buffers, SLVT share, IR drop, partition utilization at the start,
+die area, workload throughput, mutants, coverage and scan shift.
+
+Open items stand in `signoff/pending`. One row is open: `eco_incremental`, the top's ECO still
+routes every signal net again, after three incremental routes failed ("Closure runs: scan
+order, slew at the partition pins, ECO route and the clean run"). The aims of the closure issue
+that were not reached are listed below with their figures: hold of at least +5 ps at FF, data
+slew under 250 ps at SS.
+
+Known weaknesses, from the run records in `runs/`:
+
+- The SRAM views of the kit are typical only. Timing at the SRAM pins, the SRAMs' power and the
+  IR drop are therefore estimates, and the views' flat 50 ps hold check at every corner costs
+  hold buffers on the SRAM inputs ("Hold buffers and long nets").
+- The fakeram macros have no layout, so they are empty cells in the GDS, and DRC and LVS see only
+  their LEF pins.
+- The kit has one set of extraction rules, so the SPEF of every corner carries the same
+  parasitics.
+- The top's ECO routes every signal net again after its repair (about 50 minutes). Three
+  incremental routes failed and the cause was not found (pending row `eco_incremental`). The
+  reroute moved the partition pins' clock arrivals by up to 16 ps after the trunk was balanced,
+  so skew across both levels is 94.1 ps at SS against the limit of 100 ps, and the top's setup
+  margin fell from +18.1 ps before the ECO to +11.1 ps.
+- Hold at FF is thin: +4.3 ps in the top's sign-off (an overhead store's SRAM data input),
+  +4.0 ps in the partition's (a scan input) and +0.4 ps in flat timing (a partition `in_`
+  input of `u_part1`). The aim of +5 ps was missed at every level.
+- The worst data slew at the top is 291.6 ps at SS, over the aim of 250 ps. The repeaters at the
+  partition pins were not built; the top SDC's transition limit keeps every pin under 320 ps.
+- Hold repair at both levels places more cells than the routed design needs. The fixes at the
+  cause listed in "Hold buffers and long nets" (repair by path kind after routing, a minimum
+  input delay on the PHY and `in_` ports, an FF view of the SRAMs) were not run.
+- The minimum input delay of the PHY inputs is 0 at the mean clock arrival, which the chip team
+  must confirm ("Hold buffers and long nets").
+- Six of the eight mutant survivors are proved by k-induction to change no output, three of
+  them under the buffer's access rules or a hand-written deinterleaver register, which are
+  assumed there. Two survivors in the register bridge stay open, one because the specification
+  fixes neither the count nor the cycle of a transfer after a core reset, one because its
+  two-clock proof did not close ("Testbench and model findings").
+- No proof shows the justification step's restructured form equal to `acc + 2C - nP`, and no run
+  keeps one instance numbered wrongly for good ("Vole-FXM design review").
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. It is signed off by the clean run P10 and
+T13: `signoff run --release` on that run's databases, with the figures of `runs/signoff.csv`,
+gives `SIGNOFF PASS fxm_part: 29 passed` and `SIGNOFF PASS vole_fxm: 30 passed`. The hand-off
+folder of `make handoff` and the chip-level timing of its edges come from the same run. One item
+is not closed in it: the top's ECO stage routes every net again instead of only the touched
+ones (`signoff/pending`, `eco_incremental`); the design that it produced is the one signed off.
+
+The RTL was frozen at commit dc2aa16. One change has been made since, to the holding register's
+assertion in `fxm_bank`, which sign-off's gate-level runs of the routed top fired before the
+first reset; the synthesized netlist is unchanged.
 
 ## Building
 
-The project needs the installed tools and kit: the `signoff` command (the project's sign-off),
-Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, sby with Z3, KLayout, Python 3.11 and
-the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
+The project needs the installed tools and kit: the `signoff` command, which is the project's
+sign-off, Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, sby with Z3,
+KLayout, Python 3.11 and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
-    make ci VOLE_PART_VIEWS=build/fxm_part/abstract
-                                # the test command: benches, coverage and mutants, proof, model, four-state
+    make ci THREADS=4 VOLE_PART_VIEWS=build/fxm_part/abstract
+                                # the test command: benches, coverage and mutants, proofs, mutant proofs, model, four-state
                                 # run, both levels to scan-stitched placement (the top on the partition's
                                 # placement-stage abstract), early checks, floorplan checks
-    make fxm_part-placed-timing # partition: synthesis, floorplan, grid, placement, scan, placed timing
-    make vole_fxm-placed-timing # top, on the partition's abstract
-    make scan-shift             # scan shift simulation through every chain of both levels
-    make signoff THREADS=8      # both levels to GDS and hand-off views, the sign-off command on each,
-                                # then flat timing, clock report, scan shift, power ratio, four-state run
-    make vole_fxm-views         # top: tree, route, ECO, final database, GDS, SPEF, LEF, Liberty per corner
-    make flat-timing clock-report power-ratio
-                                # the project's own measurements on the routed flat design
+    make signoff THREADS=8 RUN=<run>
+                                # both levels from the checkout to GDS and views, the sign-off command on
+                                # each, then flat timing, clock report, scan shift, power ratio, four-state
+                                # run, hand-off, chip-level edge timing, latency and budget tables, hold buffers
+    make handoff RUN=<run>      # the hand-off folder build/handoff from the built views, with its manifest
 
 `build/` holds every result and is not committed.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its floorplan, clocking and budgets
+- `doc/specification.rst`: the design, its floorplan, clocking, budgets, size and sign-off
 - `doc/interface.rst`: ports, registers, formats, resets and the outcome of requests that meet
-- `doc/integration.rst`: notes for placing Vole-FXM on the chip
+- `doc/integration.rst`: notes for placing Vole-FXM on the chip, and the hand-off views
+- `doc/clock_latency.rst`: clock arrivals per partition and SRAM (generated by `make latency-table`)
+- `doc/partition_budgets.rst`: partition port budgets and slack per copy (generated by `make partition-budgets`)
 - `doc/design_review.rst`: the review findings and what covers each
+- `runs/`: the table of runs, the run records and the run history
