@@ -12,16 +12,13 @@ The block is 164.544 x 329.13 um and the partition 130.896 x 62.640 um, as
 ![vole_fxm, routed (run T13)](runs/vole_fxm_overview.png)
 
 The figures below come from the clean run of `make signoff THREADS=8`: run P10 for the partition
-and run T13 for the top with its four partition copies. Every layout stage was built from an empty build
-folder at commit 30d88d8. The top's GDS lacked the partition's layout there, so after the fix
-in df3b2f4 the same `make signoff` ran again in that build folder, and rebuilt only the top's
-GDS, views and pictures before both sign-off runs and the project's scripts
-("Closure runs: scan order, slew at the partition pins, ECO route and the clean run"). The
-sign-off command gives
-SIGNOFF PASS with 28 checks passed for
-`fxm_part` and SIGNOFF PASS with 29 checks passed
-for `vole_fxm`. `runs/runs.rst` lists every run, and `runs/history.rst` the figures of the runs
-before this one.
+and run T13 for the top with its four partition copies. Every layout stage was built from an
+empty build folder at commit 30d88d8. The top's GDS lacked the partition's layout there, so after
+the fix in df3b2f4 the same `make signoff` ran again in that build folder. It rebuilt only the
+top's GDS, views and pictures before both sign-off runs and the project's scripts ("Closure runs:
+scan order, slew at the partition pins, ECO route and the clean run"). The sign-off command gives
+SIGNOFF PASS for `fxm_part` with 28 checks passed and for `vole_fxm` with 29. `runs/runs.rst`
+lists every run, and `runs/history.rst` the figures of the runs before this one.
 
 ## Targets and results
 
@@ -51,7 +48,8 @@ before this one.
 
 Closed on the final run: sign-off of the partition and of the top, flat setup and hold,
 insertion delay, skew, hold buffers, SLVT share, IR drop, partition utilization at the start,
-die area, workload throughput, mutants, coverage and scan shift.
+die area, workload throughput, mutants, coverage, scan shift, idle-to-full power, the four-state
+run, the hand-off views and the chip-level timing of the edges.
 
 Open items stand in `signoff/pending`. One row is open: `eco_incremental`, the top's ECO still
 routes every signal net again, after three incremental routes failed ("Closure runs: scan
