@@ -62,9 +62,10 @@ T13    vole_fxm  clean run, GDS, SIGNOFF PASS           +11.1     0         +4.3
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
 
-Runs P10 (``fxm_part``) and T13 (``vole_fxm``) are the clean run of ``make signoff THREADS=8``
-from a checkout of the commit that the hand-off manifest names. They are the last two rows of
-the table.
+Runs P10 (``fxm_part``) and T13 (``vole_fxm``) are the clean run of ``make signoff THREADS=8``,
+with the layout built at 30d88d8 and the top's GDS and everything after it made again at df3b2f4
+("Closure runs: scan order, slew at the partition pins, ECO route and the clean run"). They are
+the last two rows of the table.
 
 Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate"
 (T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
