@@ -102,8 +102,8 @@ in signoff/pending with this record as its cause.
 Clean run (P10, T13)
 --------------------
 
-P10 and T13 are the first clean ``make signoff`` to reach the end. The partition took 62
-minutes to its views, 52 of them in detailed routing, and the top 84 minutes from synthesis to
+P10 and T13 are the first clean ``make signoff`` to reach the end. The partition took 64
+minutes to its views, 52 of them in detailed routing, and the top 91 minutes from synthesis to
 its routed database and 72 more in the ECO stage, at eight threads. P10 gave the same figures as
 P7 (its sign-off run reads setup +1.757 ps at SS and hold +3.986 ps at FF, as P7's did).
 

@@ -66,7 +66,7 @@ Known weaknesses, from the run records in `runs/`:
   their LEF pins.
 - The kit has one set of extraction rules, so the SPEF of every corner carries the same
   parasitics.
-- The top's ECO routes every signal net again after its repair (about 50 minutes). Three
+- The top's ECO routes every signal net again after its repair (72 minutes in T13). Three
   incremental routes failed and the cause was not found (pending row `eco_incremental`). The
   reroute moved the partition pins' clock arrivals by up to 16 ps after the trunk was balanced,
   so skew across both levels is 94.1 ps at SS against the limit of 100 ps, and the top's setup
