@@ -248,6 +248,8 @@ mutant-proofs:
 	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/oh_lock_hunt_lane0.patch $(MUTANTS)/oh_lock_miter.sv 4 fail || status=1; \
 	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/wr_ctrl_address_enable.patch $(MUTANTS)/wr_ctrl_restart_miter.sv 6 pass || status=1; \
 	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/wr_ctrl_address_unwrapped.patch $(MUTANTS)/wr_ctrl_restart_miter.sv 12 fail || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/bridge_port_addr.patch $(MUTANTS)/bridge_miter.sv 4 pass multiclock || status=1; \
+	$(MUTANTS)/prove.sh $(MUTANT_PROOFS) $(MUTANTS)/bridge_addr_before_request.patch $(MUTANTS)/bridge_miter.sv 24 fail multiclock || status=1; \
 	exit $$status
 
 # HOLD BUFFERS AND LONG NETS

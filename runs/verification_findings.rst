@@ -53,7 +53,7 @@ one are compared in a miter by k-induction (SBY, smtbmc z3), every flip-flop sta
 Each proof that must pass is followed by a patch that does change an output, and that run must
 fail in its base case, so that every miter is seen to fail once on a real difference.
 
-Three miters constrain their inputs, and the proofs hold only under those rules:
+Four miters constrain their inputs, and the proofs hold only under those rules:
 
 - ``bank_miter.sv`` and ``wr_ctrl_bank_miter.sv`` use the buffer's access rules. No bank is read
   or written in two cycles in a row, and an entry is read once after each write, three or more
@@ -67,6 +67,15 @@ Three miters constrain their inputs, and the proofs hold only under those rules:
   ``fxm_deinterleave``. The alignment clears ``in_aligned`` in the cycle before ``in_restart``
   reaches the partitions, so at the top no block is written in the cycle after a restart. The
   partition reset and the overhead link are left free.
+- ``bridge_miter.sv`` runs core_clk and reg_clk as free inputs of one global clock (SBY
+  ``multiclock on``, the sixth argument of ``prove.sh``), so each step is an edge of either
+  clock, both or neither. The specification's periods of 1.0 ns and 5.0 ns, asynchronous, put
+  at least four core_clk edges between two reg_clk edges. The miter assumes only two, and an
+  edge of both clocks in one step counts for neither interval. The requester is held to the
+  port's rule for ``reg_req`` and ``reg_addr`` alone: from the sample that shows ``reg_req``
+  high, both hold until ``reg_ack`` is high. ``reg_write``, ``reg_wdata``, both resets,
+  ``core_pin_rst_n``, ``core_ready`` and every core-side input are free, and ``rst_n`` is not
+  tied to ``core_pin_rst_n``.
 
 ======  =====  ====================================================  ===================================================
 level   no.    mutant                                                answer and result
@@ -88,14 +97,16 @@ top     108    ``fxm_wr_ctrl.sv:127``, ``write_bank[1]`` inverted    proved, ``w
 top     96     ``fxm_reg_bridge.sv:169``, ``core_ready_sync`` stuck  survivor, see below
                at 1 in the retry condition
                (``bridge_retry_ready.patch``)
-top     100    ``fxm_reg_bridge.sv:122``, ``port_addr`` loaded in    survivor, see below
-               every state (``bridge_port_addr.patch``)
+top     100    ``fxm_reg_bridge.sv:122``, ``port_addr`` loaded in    proved under the clock ratio,
+               every state                                           ``bridge_port_addr.patch`` on
+                                                                     ``bridge_miter.sv``: ``DONE (PASS, rc=0)``
 ======  =====  ====================================================  ===================================================
 
 The failing partners, in the order of the table, are ``bank_hold_address_lost``,
 ``justify_payload_bit5``, ``wr_ctrl_address_enable`` (on ``wr_ctrl_bank_miter.sv``),
-``wr_ctrl_dropping_reset``, ``oh_lock_hunt_lane0`` and ``wr_ctrl_address_unwrapped``. Each ends
-in ``returned FAIL for basecase`` and ``DONE (FAIL, rc=2)``.
+``wr_ctrl_dropping_reset``, ``oh_lock_hunt_lane0``, ``wr_ctrl_address_unwrapped`` and
+``bridge_addr_before_request``. Each ends in ``returned FAIL for basecase`` and ``DONE (FAIL,
+rc=2)``.
 
 Notes on the proofs:
 
@@ -109,8 +120,31 @@ Notes on the proofs:
   The partition bench catches the same change in ``+test=restart +seed=9`` (``block 16430
   delivered after block 17231``). The same miter with ``in_aligned`` free fails at step 9, so the
   top's proof rests on the alignment.
+- Mutant 100 of the top lets ``port_addr`` follow ``reg_addr`` after ``reg_ack`` has risen. The
+  core side takes the command only in ``CORE_IDLE`` with the synchronized request high, and
+  ``cross_request`` falls three reg_clk cycles before ``reg_ack`` rises. An earlier two-clock
+  miter, with at least three core_clk edges between reg_clk edges, passed its base case for 12
+  steps, but its induction step did not close, and it was not kept. In ``bridge_miter.sv`` every
+  state the induction can start from is held by assertions, so the proof closes at depth 4
+  (about 7 s). Both copies agree in every register but ``port_addr``. The frozen copy's
+  ``reg_ack`` is high exactly in ``PORT_ACK`` and ``cross_request`` exactly in ``PORT_REQUEST``.
+  In ``PORT_REQUEST``, ``PORT_CONFIRM`` and ``PORT_RETRY`` the last sample of ``reg_req`` is high
+  and ``port_addr`` equals the last sample of ``reg_addr``. Both stages of the request
+  synchronizer are 0 from the first confirm cycle's second core_clk edge until ``reg_ack`` falls.
+  The two ``port_addr`` copies may differ only in ``PORT_IDLE`` or ``PORT_ACK``, with
+  ``cross_request`` and both stages at 0. The clock ratio is used once, for the two core_clk
+  edges of the first confirm cycle. Without it, a core reset after the command is taken could
+  let the core take it again after ``reg_ack`` has risen. That is our reading of the RTL, not a
+  run.
+- The partner ``bridge_addr_before_request`` takes ``port_addr`` in ``PORT_IDLE`` only while
+  ``reg_req`` is low, so a request raised with a new address carries the address of the cycle
+  before. Its base case fails at step 17 on ``csr_addr`` and ``store_entry``.
+- A cover run of the same miter with the strengthening in place (not part of ``make
+  mutant-proofs``) reached a high ``reg_ack`` at step 40 and different ``port_addr`` copies at
+  step 44, so the assumptions allow whole transfers and the mutant does diverge inside. Its third
+  cover, a new command taken after the copies differed, was not reached within 25 minutes.
 
-The two survivors that remain are in the register bridge:
+The survivor that remains is in the register bridge:
 
 - Mutant 96 lets a transfer that met a core reset be raised again before ``core_ready`` has
   crossed to reg_clk. The core side still waits for ``core_ready``, but the transfer can then be
@@ -118,15 +152,11 @@ The two survivors that remain are in the register bridge:
   states neither count nor cycle. A repeated write only rewrites registers that have just been
   reset, and no alarm can be set so soon after a core reset, so no test from the specification
   can tell. An equivalence proof cannot pass either, because ``reg_ack`` moves.
-- Mutant 100 lets ``port_addr`` follow ``reg_addr`` after ``reg_ack`` has risen. By then the core
-  side has taken the command, since ``cross_request`` fell three reg_clk cycles earlier. The
-  argument needs the clock ratio. We tried a two-clock miter with both clocks free and at least
-  three core_clk edges between reg_clk edges. Its base case passed for 12 steps, but its
-  induction step did not close, so the mutant stays unproved and the miter is not kept.
 
 Mutant scores, from ``signoff run signoff/fxm_part.toml --only mutants -j 4 --out
 build/signoff/fxm_part.mut`` and the same for ``signoff/vole_fxm.toml``, before these answers and
-from the final ``--only lock,design,bench,coverage,mutants`` runs after them:
+from the final ``--only lock,design,bench,coverage,mutants`` runs after the first six. The proof
+of mutant 100 changed no RTL and no bench, and the check was not run again after it:
 
 =====================  =============  =============
 draw                   before         after
@@ -135,7 +165,7 @@ partition, all         28 of 30       28 of 30
 partition, control     19 of 20       19 of 20
 top, all               29 of 30       29 of 30
 top, control           16 of 20       16 of 20
-survivors answered     0 of 8         6 of 8
+survivors answered     0 of 8         7 of 8
 =====================  =============  =============
 
 The scores do not move, because the check counts only its own proofs. Those compare the whole

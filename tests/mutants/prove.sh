@@ -1,12 +1,13 @@
 #!/bin/bash
 set -euo pipefail
 
-# ARGUMENTS: OUT PATCH MITER DEPTH pass|fail
+# ARGUMENTS: OUT PATCH MITER DEPTH pass|fail [multiclock]
 out=$(realpath -m "$1")
 patch=$(realpath "$2")
 miter=$(realpath "$3")
 depth=$4
 expect=$5
+clocks=${6:-}
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 name=$(basename "$patch" .patch)
@@ -41,11 +42,19 @@ if [ "$expect" = fail ]; then
   defines="$defines -D NO_STRENGTHENING"
 fi
 
+# A miter with two clocks runs them as inputs of one global clock, each step an edge of either,
+# both or neither.
+multiclock=off
+if [ "$clocks" = multiclock ]; then
+  multiclock=on
+fi
+
 # Every flip-flop of both copies starts at zero, so a difference can only come from the mutant.
 cat > "$work/$name.sby" <<SBY
 [options]
 mode prove
 depth $depth
+multiclock $multiclock
 
 [engines]
 smtbmc z3

@@ -81,11 +81,11 @@ Known weaknesses, from the run records in `runs/`:
   input delay on the PHY and `in_` ports, an FF view of the SRAMs) were not run.
 - The minimum input delay of the PHY inputs is 0 at the mean clock arrival, which the chip team
   must confirm ("Hold buffers and long nets").
-- Six of the eight mutant survivors are proved by k-induction to change no output, three of
-  them under the buffer's access rules or a hand-written deinterleaver register, which are
-  assumed there. Two survivors in the register bridge stay open, one because the specification
-  fixes neither the count nor the cycle of a transfer after a core reset, one because its
-  two-clock proof did not close ("Testbench and model findings").
+- Seven of the eight mutant survivors are proved by k-induction to change no output, four of
+  them under the buffer's access rules, a hand-written deinterleaver register, or the clock
+  ratio and the register port's request rule, which are assumed there. One survivor in the
+  register bridge stays open, because the specification fixes neither the count nor the cycle
+  of a transfer after a core reset ("Testbench and model findings").
 - No proof shows the justification step's restructured form equal to `acc + 2C - nP`, and no run
   keeps one instance numbered wrongly for good ("Vole-FXM design review").
 
