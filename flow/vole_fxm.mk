@@ -161,11 +161,21 @@ vole_fxm-picture: runs/vole_fxm_layout.png runs/vole_fxm_overview.png
 vole_fxm-overview: runs/vole_fxm_overview.png
 
 # ECO ON THE ROUTED DATABASE
-# Repair on extracted parasitics, with the scan and test enables free, and an incremental route.
+# Repair on extracted parasitics, with the scan and test enables free, and every signal net
+# routed again.
 .PHONY: vole_fxm-eco
 vole_fxm-eco: $(VOLE_DIR)/route/eco.odb
 $(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl
 	$(VOLE_ENV) INPUT=$< ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
+
+# ECO ROUTED FROM THE KEPT GUIDES
+# The same repair, routed again from the route stage's guides (run E5). A trial for the next
+# clean run: it writes a folder of its own, and make signoff does not use it.
+.PHONY: vole_fxm-eco-guides
+vole_fxm-eco-guides: $(VOLE_DIR)/route_guides/eco.odb
+$(VOLE_DIR)/route_guides/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco_guides.tcl
+	mkdir -p $(@D)
+	$(VOLE_ENV) INPUT=$< ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco.log $(VOLE_FLOW)/eco_guides.tcl
 
 # THRESHOLD VOLTAGE SWAPS
 # The last setup, slew and hold misses are mended by flavour swaps alone, which keep the wires.
