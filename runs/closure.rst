@@ -224,3 +224,61 @@ The stitches across leaf buffers now take 5.2 and 21.8 um2. The largest classes 
 SRAM data inputs of the partition (the typical-only view's flat 50 ps hold) and the partition
 edge at the top, which were not worked on. The top has 154 data nets over 200 ps at SS and none
 over 320 ps.
+
+ECO route from kept guides (E4, E5)
+-----------------------------------
+
+E4 and E5 start from T13's routed database in the clean build folder, with the repair of the
+ECO stage unchanged. It changed the same 307 cells as in T13.
+
+- E4 was a fourth attempt at an incremental route. An incremental global route
+  (``global_route -start_incremental`` before the repair, ``-end_incremental`` after it) kept
+  every net's guides. The wires of the 600 nets whose pins had changed or moved were taken out,
+  and those of 1,570 more nets with a shape on M1 to M3 within 0.1 um of a new, moved or
+  resized cell, 2,170 in all. Every other wire was kept. The router read all 214,876 guides,
+  and its first iteration reached 226,614 violations at 30%, 370,238 at 60% and 501,005 at 80%
+  after 40 minutes at six threads. It was stopped. With every guide in place the router routes
+  every net again over the wires that were kept, while with the kept nets' guides cleared (E1)
+  it cannot repair them. The cause of E1's breaks is still not known.
+- E5 kept every guide in the same way and then took out every signal wire, as the ECO stage
+  does, so that only the fresh global route of the ECO is gone. The router converged as in T13
+  (7,052, 814, 422, 3 and 0 violations) in 94 minutes at six threads, beside the clean run T14 on
+  the other eight cores. The threshold-voltage swaps, the final stage and a whole sign-off run
+  (``signoff run signoff/vole_fxm.toml -j 7``) followed, and then ``make flat-timing
+  clock-report``, with P10's partition.
+
+=========================================  ==============  ==============
+figure                                     T13             E5
+=========================================  ==============  ==============
+flow after the ECO, setup, func, SS (ps)   +11.1           +2.1
+flow after the ECO, hold, FF (ps)          -1.3            +3.5
+partition clock pins after the ECO (ps)    266.8 to 276.9  257.0 to 264.1
+sign-off                                   PASS, 29        PASS, 30
+sign-off setup, func / shift, SS (ps)      +11.1 / +26.8   +59.7 / +18.1
+sign-off hold, FF (ps)                     +4.3            +3.7
+sign-off worst data slew, SS (ps)          291.6           259.5
+flat setup, func / shift, SS (ps)          +11.1 / +11.4   +59.7 / +9.8
+flat hold, FF (ps)                         +0.4            +3.7
+flat pins over 320 ps, SS                  0               1
+largest insertion, SS (ps)                 547.0           534.2
+skew across both levels, SS / FF (ps)      94.1 / 86.1     80.9 / 78.1
+=========================================  ==============  ==============
+
+The partition pins' clock arrivals before the ECO were 258.3 to 263.1 ps, so E5 moved them by
+at most 3 ps where T13's fresh global route moved them by up to 16 ps. Skew, flat hold and the
+worst sign-off slew all gain from it. E5's flow reading of +2.1 ps is one path
+(``u_align.rotation[0]_reg`` to ``u_deinterleave.part_block[115]_reg/D``, the next at +29.2 ps),
+which the swap stage sped up. Sign-off's ``record`` compared E5's figures with T13's and passed.
+
+E5 fails ``make flat-timing`` on one pin::
+
+    transition: 1 pins over their limit, least slack -9.7 ps (limit 320.0 ps)
+    _19634_/B2                            320.0  329.7   -9.7 (VIOLATED)
+
+The net is ``csr_rdata[123]``, driven by ``u_part3``'s output ``csr_rdata[27]`` into the
+register bridge's read mux. Sign-off of the top reads the partition's timing view for that
+driver and saw no pin over 259.5 ps, so the repair at the top does not see the miss either. It
+is one of the long partition-output nets of the slew item, and a driver at the partition pin
+would take it out. E5 is therefore not the flow's ECO yet. Its commands are committed as
+``make vole_fxm-eco-guides``, which writes a folder of its own and is not part of ``make
+signoff``.

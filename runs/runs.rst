@@ -31,6 +31,8 @@ P9     fxm_part  clean run, routed [14]_                --        --        --  
 T12    vole_fxm  clean run, stopped in route [14]_      --        --        --         --        --       --
 P10    fxm_part  clean run, GDS, SIGNOFF PASS           +1.8      0         +4.0       0         0        1,648
 T13    vole_fxm  clean run, GDS, SIGNOFF PASS           +11.1     0         +4.3       0         0        3,198
+E4     vole_fxm  ECO route trial, stopped [15]_         --        --        --         --        --       --
+E5     vole_fxm  kept-guide ECO, SIGNOFF PASS [16]_     +18.1     0         +3.7       --        0        3,198
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -58,6 +60,12 @@ T13    vole_fxm  clean run, GDS, SIGNOFF PASS           +11.1     0         +4.3
    ``record`` failed (wire length 2.6% under P4's); hold cells 1,829 against P4's 2,111
 .. [14] clean ``make signoff`` runs stopped by the machine's shutdown, build folders lost; P8
    rebuilt P4's netlist exactly and P9 P7's (runs/closure.rst)
+.. [15] T13's routed database: the ECO repair with every guide kept by an incremental global
+   route and 2,170 nets routed again; the router's first iteration reached 501,005 violations and
+   was stopped
+.. [16] T13's routed database: the ECO repair routed again from the kept guides, then the swap
+   and final stages; sign-off's worst over modes; ``make flat-timing`` fails on one pin at
+   329.7 ps (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
