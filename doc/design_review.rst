@@ -9,7 +9,7 @@ second review. Each fix is now part of "Vole-FXM specification" or "Vole-FXM int
 The last column names the bench runs by their ``+test=`` names (designs/fxm_part.json for
 ``fxm_part_tb``, design.json for ``vole_fxm_tb``), the proofs and the runs that cover each
 finding. Every bench run named here is in those lists, so ``make bench`` and sign-off's bench
-check run it. Layout figures come from the final run (P10 and T13). Where nothing covers a case,
+check run it. Layout figures come from the final run (P11 and T14, the same design as P10 and T13). Where nothing covers a case,
 the column says so.
 
 .. list-table::

@@ -6,7 +6,7 @@ Vole-FXM is one hard block of 164.544 x 329.13 um, placed four times on the chip
 payload streams to the ODU framer on its east edge. Its ports, registers and resets are given in
 "Vole-FXM interface" and its structure, outline and budgets in "Vole-FXM specification".
 
-The views handed over come from the final run, P10 for the partition ``fxm_part`` and T13 for
+The views handed over come from the final run, P11 for the partition ``fxm_part`` and T14 for
 the top ``vole_fxm`` with its four partition copies. Its sign-off verdict is
 SIGNOFF PASS with 29 checks passed for the top
 and SIGNOFF PASS with 28 checks passed for the

@@ -225,6 +225,26 @@ SRAM data inputs of the partition (the typical-only view's flat 50 ps hold) and 
 edge at the top, which were not worked on. The top has 154 data nets over 200 ps at SS and none
 over 320 ps.
 
+Second clean run (P11, T14)
+---------------------------
+
+``make signoff THREADS=8 RUN=T14 SIGNOFF_ARGS=--record`` ran once, without a stop, in a fresh
+clone of e8825fc with an empty build folder, pinned to eight cores. The partition took 65 minutes
+to its views (54 in detailed routing), the top 93 minutes from synthesis to its routed database
+(72 in detailed routing) and 71 in the ECO stage. Both sign-off runs took 45 minutes, and the
+project's scripts followed.
+
+P11 and T14 rebuilt P10 and T13 exactly. The final DEF and Verilog netlists of both levels and
+their slow, fast and typical views are byte for byte the same, as are the flow reports of the ECO
+and swap stages and every report of ``make flat-timing``. The two GDS files differ only in their
+time stamps. Sign-off's figures in report.json differ only in ``rtl_simulation_s``, the
+bench's run time, and ``record`` wrote runs/signoff.csv again without a change::
+
+    SIGNOFF PASS fxm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vole_fxm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of T13 in this record and in the README therefore stand for T14 as well.
+
 ECO route from kept guides (E4, E5)
 -----------------------------------
 
@@ -281,4 +301,6 @@ driver and saw no pin over 259.5 ps, so the repair at the top does not see the m
 is one of the long partition-output nets of the slew item, and a driver at the partition pin
 would take it out. E5 is therefore not the flow's ECO yet. Its commands are committed as
 ``make vole_fxm-eco-guides``, which writes a folder of its own and is not part of ``make
-signoff``.
+signoff``. That target ran once from make on the same database (``THREADS=8``, eight routing
+threads on seven cores, 80 minutes of detailed routing), and its extracted SPEF equals E5's in
+every line but the header.

@@ -33,6 +33,8 @@ P10    fxm_part  clean run, GDS, SIGNOFF PASS           +1.8      0         +4.0
 T13    vole_fxm  clean run, GDS, SIGNOFF PASS           +11.1     0         +4.3       0         0        3,198
 E4     vole_fxm  ECO route trial, stopped [15]_         --        --        --         --        --       --
 E5     vole_fxm  kept-guide ECO, SIGNOFF PASS [16]_     +18.1     0         +3.7       --        0        3,198
+P11    fxm_part  clean run, GDS, SIGNOFF PASS [17]_     +1.8      0         +4.0       0         0        1,648
+T14    vole_fxm  clean run, GDS, SIGNOFF PASS [17]_     +11.1     0         +4.3       0         0        3,198
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -66,17 +68,21 @@ E5     vole_fxm  kept-guide ECO, SIGNOFF PASS [16]_     +18.1     0         +3.7
 .. [16] T13's routed database: the ECO repair routed again from the kept guides, then the swap
    and final stages; sign-off's worst over modes; ``make flat-timing`` fails on one pin at
    329.7 ps (runs/closure.rst)
+.. [17] one ``make signoff THREADS=8 RUN=T14 SIGNOFF_ARGS=--record`` without a stop, from an empty
+   build folder in a fresh clone at e8825fc; the same final DEF, netlists and views as P10 and
+   T13, and the same sign-off figures
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
 
-Runs P10 (``fxm_part``) and T13 (``vole_fxm``) are the clean run of ``make signoff THREADS=8``,
-with the layout built at 30d88d8 and the top's GDS and everything after it made again at df3b2f4
-("Closure runs: scan order, slew at the partition pins, ECO route and the clean run"). They are
-the last two rows of the table.
+Runs P10 (``fxm_part``) and T13 (``vole_fxm``) are the first clean run of ``make signoff
+THREADS=8``, with the layout built at 30d88d8 and the top's GDS and everything after it made again
+at df3b2f4. P11 and T14 are the second, made without a stop at e8825fc, and they are the final
+run ("Closure runs: scan order, slew at the partition pins, ECO route and the clean run"). E4 and
+E5 are trials of the ECO route on T13's routed database ("ECO route from kept guides").
 
 Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate"
 (T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
 ECO and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO
-route and the clean run" (P7 to P10, T11 to T13), "Hold buffers and long nets" (P4, T10), "Testbench and
+route and the clean run" (P7 to P11, T11 to T14, E4, E5), "Hold buffers and long nets" (P4, T10), "Testbench and
 model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10 and T13).

@@ -9,40 +9,40 @@ partition holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7
 The block is 164.544 x 329.13 um and the partition 130.896 x 62.640 um, as
 `doc/specification.rst` derives.
 
-![vole_fxm, routed (run T13)](runs/vole_fxm_overview.png)
+![vole_fxm, routed (run T14)](runs/vole_fxm_overview.png)
 
-The figures below come from the clean run of `make signoff THREADS=8`: run P10 for the partition
-and run T13 for the top with its four partition copies. Every layout stage was built from an
-empty build folder at commit 30d88d8. The top's GDS lacked the partition's layout there, so after
-the fix in df3b2f4 the same `make signoff` ran again in that build folder. It rebuilt only the
-top's GDS, views and pictures before both sign-off runs and the project's scripts ("Closure runs:
-scan order, slew at the partition pins, ECO route and the clean run"). The sign-off command gives
-SIGNOFF PASS for `fxm_part` with 28 checks passed and for `vole_fxm` with 29. `runs/runs.rst`
-lists every run, and `runs/history.rst` the figures of the runs before this one.
+The figures below come from the clean run `make signoff THREADS=8 RUN=T14 SIGNOFF_ARGS=--record`:
+run P11 for the partition and run T14 for the top with its four partition copies. It ran without
+a stop from an empty build folder in a fresh clone at commit e8825fc, and every project script
+after the sign-off runs passed. The sign-off command gives SIGNOFF PASS for `fxm_part` with 28
+checks passed and for `vole_fxm` with 29. Every sign-off figure equals that of the earlier clean
+run P10 and T13 except the bench's run time, and `runs/signoff.csv` was written again unchanged
+("Closure runs: scan order, slew at the partition pins, ECO route and the clean run").
+`runs/runs.rst` lists every run, and `runs/history.rst` the figures of the runs before this one.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 28 checks, setup +1.8 ps (func, SS), hold +4.0 ps (FF) | P10, `signoff run signoff/fxm_part.toml` |
-| SIGNOFF PASS, top | required | PASS, 29 checks, setup +11.1 ps (func, SS), hold +4.3 ps (FF), 0 slew pins over, DRC and LVS clean | T13, `signoff run signoff/vole_fxm.toml` |
-| flat setup and hold, both levels, SS and FF | close | setup +11.1 ps (func) and +11.4 ps (shift) at SS, hold +0.4 ps (FF, both modes), 0 unannotated drivers | T13, `make flat-timing` |
-| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 547.0 ps at SS | T13, `make clock-report` |
-| skew across both levels | at most 100 ps | 94.1 ps at SS, 86.1 ps at FF | T13, `make clock-report` |
-| hold buffers | under 10% of cell area | 7.24% of both levels | T13, `make clock-report` |
-| idle to full standard-cell power | at most 15% | partition 10.40%, top with partitions 11.30%, clock trees included | P10, T13, `make power-ratio` |
-| SLVT share | at most 35% | 6.0% partition, 4.6% top (routed) | P10, T13 |
-| IR drop, partition and top | 0.5% and 2.5% (estimates) | partition 0.499% VDD, 0.359% VSS, top 1.10% VDD, 0.90% VSS (estimates) | P10, T13 |
-| partition utilization at the start | 54% | 53.97% (cells and macros over core), free-row density 39.4% | P10 floorplan |
-| die area | at most 8,200 and 54,160 um2 | 8,199.3 and 54,156.4 um2 | P10, T13 |
-| size, placed cells of both levels | 112,000 estimated | 73,172 (4 x 12,907 + 21,544), routed | P10, T13 |
-| workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | T13, sign-off bench |
-| mutants caught | 85% of 30, 70% of 20 control | partition 28 of 30, 19 of 20 control, top 29 of 30, 16 of 20 control | T13, sign-off mutants |
-| coverage | 90% of lines and branches | partition lines 99.5%, branches 99.6%, top lines 99.4%, branches 97.6% | T13, sign-off coverage |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top, the partition netlist in every copy | T13, `make scan-shift` |
-| no unknown control output after reset | none | no unknown control output in 400 cycles | T13, `make xprop` |
-| chip-level timing of the edges, hand-off Liberty | no negative slack | PASS in both modes at SS and FF, worst setup +170.5 ps (func SS), worst hold +23.8 ps (FF); the latency moved by 100 ps fails | T13, `make integration-timing` |
-| hand-off views | every view, SDC replayed alike | 31 files, every mode and corner replayed alike | T13, `make handoff` |
+| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 28 checks, setup +1.8 ps (func, SS), hold +4.0 ps (FF) | P11, `signoff run signoff/fxm_part.toml` |
+| SIGNOFF PASS, top | required | PASS, 29 checks, setup +11.1 ps (func, SS), hold +4.3 ps (FF), 0 slew pins over, DRC and LVS clean | T14, `signoff run signoff/vole_fxm.toml` |
+| flat setup and hold, both levels, SS and FF | close | setup +11.1 ps (func) and +11.4 ps (shift) at SS, hold +0.4 ps (FF, both modes), 0 unannotated drivers | T14, `make flat-timing` |
+| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 547.0 ps at SS | T14, `make clock-report` |
+| skew across both levels | at most 100 ps | 94.1 ps at SS, 86.1 ps at FF | T14, `make clock-report` |
+| hold buffers | under 10% of cell area | 7.24% of both levels | T14, `make clock-report` |
+| idle to full standard-cell power | at most 15% | partition 10.40%, top with partitions 11.30%, clock trees included | P11, T14, `make power-ratio` |
+| SLVT share | at most 35% | 6.0% partition, 4.6% top (routed) | P11, T14 |
+| IR drop, partition and top | 0.5% and 2.5% (estimates) | partition 0.499% VDD, 0.359% VSS, top 1.10% VDD, 0.90% VSS (estimates) | P11, T14 |
+| partition utilization at the start | 54% | 53.97% (cells and macros over core), free-row density 39.4% | P11 floorplan |
+| die area | at most 8,200 and 54,160 um2 | 8,199.3 and 54,156.4 um2 | P11, T14 |
+| size, placed cells of both levels | 112,000 estimated | 73,172 (4 x 12,907 + 21,544), routed | P11, T14 |
+| workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | T14, sign-off bench |
+| mutants caught | 85% of 30, 70% of 20 control | partition 28 of 30, 19 of 20 control, top 29 of 30, 16 of 20 control | T14, sign-off mutants |
+| coverage | 90% of lines and branches | partition lines 99.5%, branches 99.6%, top lines 99.4%, branches 97.6% | T14, sign-off coverage |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top, the partition netlist in every copy | T14, `make scan-shift` |
+| no unknown control output after reset | none | no unknown control output in 400 cycles | T14, `make xprop` |
+| chip-level timing of the edges, hand-off Liberty | no negative slack | PASS in both modes at SS and FF, worst setup +170.5 ps (func SS), worst hold +23.8 ps (FF); the latency moved by 100 ps fails | T14, `make integration-timing` |
+| hand-off views | every view, SDC replayed alike | 31 files, every mode and corner replayed alike | T14, `make handoff` |
 
 ## Closed and open
 
@@ -52,10 +52,10 @@ die area, workload throughput, mutants, coverage, scan shift, idle-to-full power
 run, the hand-off views and the chip-level timing of the edges.
 
 Open items stand in `signoff/pending`. One row is open: `eco_incremental`, the top's ECO still
-routes every signal net again, after three incremental routes failed ("Closure runs: scan
-order, slew at the partition pins, ECO route and the clean run"). The aims of the closure issue
-that were not reached are listed below with their figures: hold of at least +5 ps at FF, data
-slew under 250 ps at SS.
+routes every signal net again, after four incremental routes failed ("Closure runs: scan
+order, slew at the partition pins, ECO route and the clean run", "ECO route from kept guides").
+The aims of the closure issue that were not reached are listed below with their figures: hold
+of at least +5 ps at FF, data slew under 250 ps at SS.
 
 Known weaknesses, from the run records in `runs/`:
 
@@ -66,11 +66,14 @@ Known weaknesses, from the run records in `runs/`:
   their LEF pins.
 - The kit has one set of extraction rules, so the SPEF of every corner carries the same
   parasitics.
-- The top's ECO routes every signal net again after its repair (72 minutes in T13). Three
+- The top's ECO routes every signal net again after its repair (72 minutes in T13). Four
   incremental routes failed and the cause was not found (pending row `eco_incremental`). The
   reroute moved the partition pins' clock arrivals by up to 16 ps after the trunk was balanced,
   so skew across both levels is 94.1 ps at SS against the limit of 100 ps, and the top's setup
-  margin fell from +18.1 ps before the ECO to +11.1 ps.
+  margin fell from +18.1 ps before the ECO to +11.1 ps. Routing again from the route stage's
+  guides (run E5, `make vole_fxm-eco-guides`) moved the arrivals by at most 3 ps, and on T13's
+  database it signed off with skew 80.9 ps, setup +18.1 ps and data slew 259.5 ps, but flat
+  timing found one partition output net at 329.7 ps, so the flow does not use it yet.
 - Hold at FF is thin: +4.3 ps in the top's sign-off (an overhead store's SRAM data input),
   +4.0 ps in the partition's (a scan input) and +0.4 ps in flat timing (a partition `in_`
   input of `u_part1`). The aim of +5 ps was missed at every level.
@@ -97,6 +100,9 @@ gives `SIGNOFF PASS fxm_part: 29 passed` and `SIGNOFF PASS vole_fxm: 30 passed`.
 folder of `make handoff` and the chip-level timing of its edges come from the same run. One item
 is not closed in it: the top's ECO stage routes every net again instead of only the touched
 ones (`signoff/pending`, `eco_incremental`); the design that it produced is the one signed off.
+The clean run P11 and T14 at e8825fc built the same design again: the final DEF and netlists of
+both levels, their fast and slow views and every sign-off figure but the bench's run time equal
+those of P10 and T13.
 
 The RTL was frozen at commit dc2aa16. One change has been made since, to the holding register's
 assertion in `fxm_bank`, which sign-off's gate-level runs of the routed top fired before the
