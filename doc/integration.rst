@@ -192,7 +192,7 @@ Note these points about them:
   reference register and its early and late arrival.
 - ``manifest.tsv`` lists every file with its kind, level, corner, mode, size, SHA-256, the commit
   and whether the checkout was clean, and the run. On the final run it lists
-  31 files from commit df3b2f4, marked dirty because the run's checkout held the renewed runs/signoff.csv and pictures before they were committed.
+  31 files from commit e8825fc, with a clean checkout, for run T14.
 - The fakeram macros have no layout in the kit, so they are empty cells in the GDS, and a layout
   check sees only their LEF pins. The top's GDS holds the partition's GDS four times.
 - The SRAM timing views are typical only, so timing at the SRAM pins is an estimate at every
