@@ -245,7 +245,7 @@ bench's run time, and ``record`` wrote runs/signoff.csv again without a change::
 
 The project's scripts after the sign-off runs (flat timing, clock report, scan shift, power
 ratio, four-state run, hand-off, chip-level edge timing, latency and budget tables, hold buffers)
-all passed, and ``make signoff`` ended with exit status 0 after 5 hours 48 minutes. Their
+all passed, and ``make signoff`` ended with exit status 0 after 5 hours 46 minutes. Their
 summary lines (runs/T14_signoff.txt) equal T13's except the hand-off manifest, which now names
 e8825fc with a clean checkout. The figures of T13 in this record and in the README therefore
 stand for T14 as well.
