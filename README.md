@@ -71,9 +71,10 @@ Known weaknesses, from the run records in `runs/`:
   reroute moved the partition pins' clock arrivals by up to 16 ps after the trunk was balanced,
   so skew across both levels is 94.1 ps at SS against the limit of 100 ps, and the top's setup
   margin fell from +18.1 ps before the ECO to +11.1 ps. Routing again from the route stage's
-  guides (run E5, `make vole_fxm-eco-guides`) moved the arrivals by at most 3 ps, and on T13's
-  database it signed off with skew 80.9 ps, setup +18.1 ps and data slew 259.5 ps, but flat
-  timing found one partition output net at 329.7 ps, so the flow does not use it yet.
+  guides (run E5, `make vole_fxm-eco-guides`) moved the arrivals by at most 3 ps. On T13's
+  database it signed off with setup +18.1 ps and data slew 259.5 ps, and skew across both
+  levels fell to 80.9 ps, but flat timing found one partition output net at 329.7 ps, so the
+  flow does not use it yet.
 - Hold at FF is thin: +4.3 ps in the top's sign-off (an overhead store's SRAM data input),
   +4.0 ps in the partition's (a scan input) and +0.4 ps in flat timing (a partition `in_`
   input of `u_part1`). The aim of +5 ps was missed at every level.
