@@ -33,6 +33,7 @@ P10    fxm_part  clean run, GDS, SIGNOFF PASS           +1.8      0         +4.0
 T13    vole_fxm  clean run, GDS, SIGNOFF PASS           +11.1     0         +4.3       0         0        3,198
 E4     vole_fxm  ECO route trial, stopped [15]_         --        --        --         --        --       --
 E5     vole_fxm  kept-guide ECO, SIGNOFF PASS [16]_     +18.1     0         +3.7       --        0        3,198
+E6     vole_fxm  E5 again from make [18]_               --        --        --         --        --       --
 P11    fxm_part  clean run, GDS, SIGNOFF PASS [17]_     +1.8      0         +4.0       0         0        1,648
 T14    vole_fxm  clean run, GDS, SIGNOFF PASS [17]_     +11.1     0         +4.3       0         0        3,198
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
@@ -71,6 +72,8 @@ T14    vole_fxm  clean run, GDS, SIGNOFF PASS [17]_     +11.1     0         +4.3
 .. [17] one ``make signoff THREADS=8 RUN=T14 SIGNOFF_ARGS=--record`` without a stop, from an empty
    build folder in a fresh clone at e8825fc; the same final DEF, netlists and views as P10 and
    T13, and the same sign-off figures
+.. [18] ``make vole_fxm-eco-guides THREADS=8`` on T13's routed database, the ECO stage only: the
+   same flow reports as E5 and an extracted SPEF equal to E5's but for its header
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
@@ -78,11 +81,11 @@ T14    vole_fxm  clean run, GDS, SIGNOFF PASS [17]_     +11.1     0         +4.3
 Runs P10 (``fxm_part``) and T13 (``vole_fxm``) are the first clean run of ``make signoff
 THREADS=8``, with the layout built at 30d88d8 and the top's GDS and everything after it made again
 at df3b2f4. P11 and T14 are the second, made without a stop at e8825fc, and they are the final
-run ("Closure runs: scan order, slew at the partition pins, ECO route and the clean run"). E4 and
-E5 are trials of the ECO route on T13's routed database ("ECO route from kept guides").
+run ("Closure runs: scan order, slew at the partition pins, ECO route and the clean run"). E4 to
+E6     vole_fxm  E5 again from make [18]_               --        --        --         --        --       --
 
 Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate"
 (T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
 ECO and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO
-route and the clean run" (P7 to P11, T11 to T14, E4, E5), "Hold buffers and long nets" (P4, T10), "Testbench and
+route and the clean run" (P7 to P11, T11 to T14, E4 to E6), "Hold buffers and long nets" (P4, T10), "Testbench and
 model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10 and T13).
