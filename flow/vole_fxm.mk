@@ -141,7 +141,7 @@ $(VOLE_DIR)/route/global.odb: $(VOLE_DIR)/cts/cts.odb $(VOLE_SDC) $(VOLE_FLOW)/g
 # DETAILED ROUTE, FILL AND ANTENNA CHECK
 # The router takes up to eight threads, which its result depends on.
 VOLE_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
-$(VOLE_DIR)/route/route.odb: $(VOLE_DIR)/route/global.odb $(VOLE_FLOW)/detail_route.tcl
+$(VOLE_DIR)/route/route.odb: $(VOLE_DIR)/route/global.odb $(VOLE_FLOW)/detail_route.tcl $(VOLE_FLOW)/fill.tcl
 	$(VOLE_ENV) INPUT=$< ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/route.log $(VOLE_FLOW)/detail_route.tcl
 
 .PHONY: vole_fxm-final vole_fxm-gds vole_fxm-views vole_fxm-report vole_fxm-picture vole_fxm-overview vole_fxm-signoff
@@ -161,21 +161,15 @@ vole_fxm-picture: runs/vole_fxm_layout.png runs/vole_fxm_overview.png
 vole_fxm-overview: runs/vole_fxm_overview.png
 
 # ECO ON THE ROUTED DATABASE
-# Repair on extracted parasitics, with the scan and test enables free, and every signal net
-# routed again.
+# Repair on extracted parasitics, with the scan and test enables free, and only the nets that
+# the repair changed routed again. The extraction runs in a session of its own, since it
+# rewrites the wires of the database that it reads.
 .PHONY: vole_fxm-eco
 vole_fxm-eco: $(VOLE_DIR)/route/eco.odb
-$(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl
-	$(VOLE_ENV) INPUT=$< ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
-
-# ECO ROUTED FROM THE KEPT GUIDES
-# The same repair, routed again from the route stage's guides (run E5). A trial for the next
-# clean run: it writes a folder of its own, and make signoff does not use it.
-.PHONY: vole_fxm-eco-guides
-vole_fxm-eco-guides: $(VOLE_DIR)/route_guides/eco.odb
-$(VOLE_DIR)/route_guides/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco_guides.tcl
-	mkdir -p $(@D)
-	$(VOLE_ENV) INPUT=$< ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco.log $(VOLE_FLOW)/eco_guides.tcl
+$(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VOLE_FLOW)/fill.tcl flow/common/extract.tcl
+	$(VOLE_ENV) INPUT=$< OUTPUT_DIR=$(@D)/eco_before $(VOLE_OPENROAD) -log $(@D)/eco_extract.log flow/common/extract.tcl
+	$(VOLE_ENV) INPUT=$< SPEF_DIR=$(@D)/eco_before ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) \
+	  -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
 
 # THRESHOLD VOLTAGE SWAPS
 # The last setup, slew and hold misses are mended by flavour swaps alone, which keep the wires.

@@ -4,6 +4,7 @@ set clock_port core_clk
 set clock_period_ps 1000
 set partition fxm_part
 set partition_pattern {^u_part([0-9]+)$}
+set partition_clock_pin clk
 set sram_master fakeram_256x64
 set sram_pattern {u_oh_store([0-9]+)}
 
@@ -34,6 +35,7 @@ set row_height 0.270
 set site_width 0.054
 set sram_gap 10.26                      ;# west of each SRAM, for its pins and store logic
 set macro_halo 2.0
+set pin_buffer_cell BUFx2_ASAP7_75t_L     ;# one beside each partition signal pin
 set macro_grid_x 0.432                  ;# site (54 nm) and M1, M3, M5 track pitches (36, 36, 48 nm)
 
 # PINS
