@@ -308,4 +308,122 @@ would take it out. E5 is therefore not the flow's ECO yet. Its commands are comm
 ``make vole_fxm-eco-guides``, which writes a folder of its own and is not part of ``make
 signoff``. That target ran once from make on the same database (``THREADS=8``, eight routing
 threads on seven cores, 80 minutes of detailed routing), and its extracted SPEF equals E5's in
-every line but the header.
+every line but the header. Commit d566494 removed the target: the ECO stage itself now falls back to
+E5's route when its incremental route fails.
+
+Cause of the failed incremental routes (E7)
+-------------------------------------------
+
+T7's ECO stage (commit a7359b2) and E4's script extracted parasitics in the ECO session
+itself, on the routed database whose wires they then kept. E1's and E3's scripts were not
+committed; their records describe them as variants of the same ECO stage, so they most likely
+did the same, which can no longer be checked. A DEF of T14's routed database written before
+and after ``extract_parasitics`` in one session (a probe outside the flow, four threads) shows
+what the extraction does to the wires::
+
+    before extract_parasitics: 31,556 RECT patches, 471,531 NEW segments, DEF 31.1 MB
+    after extract_parasitics:   1,283 RECT patches,  95,700 NEW segments, DEF 19.7 MB
+
+The extractor rewrites each net's wire in its own order and drops the router's patch
+rectangles. The kept wires therefore broke the minimum-area rules nearly everywhere, which the
+router then had to mend over the whole die: the 200,000 to 860,000 violations of the earlier
+attempts. The route stage itself was never affected, since its database is written before any
+extraction (the flow has done so since T7, see note 8 of the runs table).
+
+E7 is E4's script with one change: the SPEF comes from a session of its own on the same
+database (T14's ``route/route.odb``), and the ECO session reads it. The repair was the flow's
+(hold margin 5 ps), and it changed 307 cells; 600 nets with changed pins and 1,570 with a wire
+beside a changed cell lost their wires, 2,170 in all. The router (eight threads, beside two
+other runs) then went::
+
+    [INFO DRT-0199]   Number of violations = 10458.     (first iteration)
+    [INFO DRT-0199]   Number of violations = 738.       (second iteration, 24 min in all)
+    [ERROR DRT-1231] Pin u_oh_store3.link_data\[27\]_reg/SI does not have access point
+
+against 501,005 violations at 80% of E4's first iteration. The cause of the failures is found.
+The stop in the third iteration is a new one: the flop had not moved and its SI net
+(``_04213_``) kept its wire, while its D net (``net4947``) had been taken out; the router took
+up the kept SI net in a violation region and found no access point for its pin. The router's
+pin access had scanned every instance (27,577, of 385 unique patterns with 2,882 pins), so the
+point was not missing for want of being computed; why it was missing was not found.
+
+Commit d566494 made the ECO stage extract in a session of its own (``flow/common/extract.tcl``
+into ``route/eco_before``), keep every guide by an incremental global route around the repair,
+take out the wires of the nets whose pins changed or moved and of those with a wire within
+0.1 um of a new, moved or resized cell, as E4 and E7 did, compute every pin's access points
+(``pin_access``) before the detailed route, and, should the router still stop, take out every
+signal wire and route again from the kept guides (E5's method). It also raised the hold margin
+of the repair from 5 to 8 ps, for the aim of +5 ps of flat hold at FF. Run E8 below showed that
+``pin_access`` changes nothing, so the stage now takes out the wire of the stopping pin's net
+instead and routes again, up to three times, before it falls back (run E9).
+
+Partition pin buffers and the incremental ECO (T15, E8, E9)
+-----------------------------------------------------------
+
+T15 was ``make signoff THREADS=8 RUN=T15 SIGNOFF_ARGS=--record`` of commit d566494 in a fresh
+clone with an empty build folder, pinned to eight cores from 08:35. Its partition, P12, equalled
+P11: the final netlist, the slow and fast Liberty views and the abstract LEF are byte-identical.
+It was stopped at 10:54, in the top's detailed route, once run E8 had shown that the ECO stage
+would fall back to the full route (below): with that, the run could not end inside the working
+session, and E8 already gave the same top stages on the same inputs. No figure of T15 is taken.
+
+Where the slew aim is missed was read first from T14's final databases, in an OpenSTA session
+outside the flow that read both netlists and SPEFs as ``make flat-timing`` does (functional
+mode, SS) and set a 250 ps transition limit on the whole design. The top pins over it::
+
+    _25526_/B2    304.3 ps   csr_rdata[127], driven by u_part3/_19351_ (BUFx2), 37.4 fF of wire
+    _19634_/B2    297.8 ps   csr_rdata[123], driven by u_part3/_19347_ (BUFx2), 36.7 fF
+    place4895/A   291.4 ps   net4896, a top BUFx3, 42.6 fF
+    _19605_/B2    277.3 ps   csr_rdata[124], driven by u_part3/_19348_ (BUFx2), 35.8 fF
+    u_oh_store3.link_data[64]_reg/D, u_align.link_position[9]_reg/D   274.4, 272.1 ps   net4865
+    place4255/A   269.1 ps   csr_addr[2] towards u_part1
+    place5087/A, place5088/A   266.3 ps   oh_data[9] from u_part1/output1272 (BUFx2)
+    u_part3/input864/A   255.6 ps   csr_addr[3], one BUFx5 into u_part2 and u_part3
+    place4758/A   252.0 ps
+
+and, inside every copy, partition pins up to 287.9 ps (``u_part*/place785/A``). Four of the
+top's worst nets are partition outputs whose port buffer, a BUFx2, drives the whole net across
+the stack; the top's repairs read that driver through the partition's timing view. Hence the
+buffer beside each partition pin.
+
+E8 ran the top stages of commit d566494 from placement to the ECO in a working folder, on
+P11's partition (copied from T14's build folder, the same files as P12's), at ``THREADS=8``
+(four threads a stage, eight for the router) on four to seven cores beside other runs:
+
+=========================================  ==============  ==============
+figure                                     T14             E8
+=========================================  ==============  ==============
+partition pin buffers                      --              1,788
+standard-cell area at placement (um2)      38,272          38,402
+after repair at global route, setup (ps)   +74.8           +68.0
+after repair at global route, hold (ps)    +4.1            +6.3
+design area at global route (um2)          38,958          39,094
+detailed route, violations at the end      0               0
+detailed route, wire length (um)           314,558         317,852
+before the ECO, setup / hold (ps)          +18.1 / +2.0    +3.7 / -1.8
+before the ECO, pins over 320 ps at SS     --              5, worst 337.6
+ECO cells changed                          307             354
+=========================================  ==============  ==============
+
+The placement stage's repair found the same 8 slew misses as in T14: at placement the long nets
+from the partition pins read as short as before, and the buffers pay off only in the repairs on
+routed parasitics, where the net now starts at a top cell. The setup before the ECO fell by
+14.4 ps; the ECO's repair mends it, and what is left after the route was not measured at
+landing. The 5 pins over 320 ps before the ECO are top buffer inputs on nets across the stack
+(``place3764/A`` the worst), which the ECO's slew repair takes with its 30% margin; in T14 the
+worst before the ECO was 372.9 ps.
+
+E8's ECO took out 2,471 wires (683 nets with changed pins, 1,788 beside a changed cell). The
+router went from 10,283 violations after its first iteration to 785 after its second, and
+stopped again with DRT-1231, on ``u_pad_strip.block_out[225]_reg/SI`` (net ``_02217_``, kept
+wire). ``pin_access`` before the route had covered every instance (29,455 scanned) and did not
+prevent it. The stage fell back to the route from the kept guides, as written; that route
+(7,547, 1,364 and 1,026 violations after its first three iterations) was still running at
+landing, so E8 has no final figures.
+
+E9 is the ECO stage as it now stands (the wire of the stopping pin's net taken out and the
+route run again) on E8's routed database, in a script outside the flow that takes out
+``_02217_``'s wire before the first route, as the stage's second route would. Its repair
+changed the same 354 cells and took out the same 2,471 wires. The router went from 10,274
+violations to 780, and passed the third iteration where E8 had stopped (501 violations at 80%
+of it).

@@ -36,6 +36,11 @@ E5     vole_fxm  kept-guide ECO, SIGNOFF PASS [16]_     +18.1     0         +3.7
 E6     vole_fxm  E5 again from make [18]_               --        --        --         --        --       --
 P11    fxm_part  clean run, GDS, SIGNOFF PASS [17]_     +1.8      0         +4.0       0         0        1,648
 T14    vole_fxm  clean run, GDS, SIGNOFF PASS [17]_     +11.1     0         +4.3       0         0        3,198
+E7     vole_fxm  ECO route trial, stopped [19]_         --        --        --         --        --       --
+P12    fxm_part  clean run, views [20]_                 --        --        --         --        --       --
+T15    vole_fxm  clean run, stopped in route [20]_      --        --        --         --        --       --
+E8     vole_fxm  pin buffers, route, ECO [21]_          +3.7      --        -1.8       0         0        --
+E9     vole_fxm  ECO route with retry [22]_             --        --        --         --        --       --
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -73,7 +78,17 @@ T14    vole_fxm  clean run, GDS, SIGNOFF PASS [17]_     +11.1     0         +4.3
    build folder in a fresh clone at e8825fc; the same final DEF, netlists and views as P10 and
    T13, and the same sign-off figures
 .. [18] ``make vole_fxm-eco-guides THREADS=8`` on T13's routed database, the ECO stage only: the
-   same flow reports as E5 and an extracted SPEF equal to E5's but for its header
+   same flow reports as E5 and an extracted SPEF equal to E5's but for its header; the target was
+   removed at d566494, whose ECO stage falls back to E5's route
+.. [19] T14's routed database: E4's ECO with the SPEF from a session of its own; 10,458 and 738
+   violations after two iterations, then a stop on a pin without access point (DRT-1231)
+.. [20] ``make signoff THREADS=8 RUN=T15 SIGNOFF_ARGS=--record`` of d566494, stopped in the
+   top's detailed route; P12's netlist, views and LEF equal P11's byte for byte
+.. [21] the top stages of d566494 from placement on P11's partition; slack and hold are the ECO's
+   reading before its repair; its route stopped (DRT-1231) and fell back to the route from the
+   kept guides, unfinished at landing (runs/closure.rst)
+.. [22] E8's routed database: the ECO stage that takes out the stopping pin's net and routes
+   again, that net taken out before the first route (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
@@ -87,5 +102,5 @@ E6     vole_fxm  E5 again from make [18]_               --        --        --  
 Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate"
 (T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
 ECO and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO
-route and the clean run" (P7 to P11, T11 to T14, E4 to E6), "Hold buffers and long nets" (P4, T10), "Testbench and
+route and the clean run" (P7 to P12, T11 to T15, E4 to E9), "Hold buffers and long nets" (P4, T10), "Testbench and
 model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10 and T13).

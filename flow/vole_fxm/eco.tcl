@@ -176,23 +176,54 @@ global_connect
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # DETAILED ROUTE
-# In run E7 the router took T14's routed database with 2,170 nets' wires out from 10,458
-# violations after its first iteration to 738 after its second, then stopped (DRT-1231) on the
-# SI pin of an unmoved flop whose kept net it had taken up, for want of an access point. Access
-# points of every pin are therefore computed first. Should the router still stop, every signal
-# net is routed again from the guides that the incremental global route kept (run E5), and the
-# log says so.
+# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wire,
+# once it takes that net up in a region with violations: in run E7 on an unmoved flop's SI pin
+# in the third iteration, after 10,458 and 738 violations, and in run E8 likewise (computing
+# every pin's access points first changed nothing). Each such stop takes out the wire of the
+# net on that pin and routes again, at most three times; after that, or on any other
+# stop, every signal net is routed again from the guides that the incremental global route kept
+# (run E5). The log says which way the stage went.
 set_thread_count $::env(ROUTE_THREADS)
-pin_access
-if { [catch { detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1 } message] } {
-  puts "ECO incremental route stopped: $message"
-  foreach net [$block getNets] {
-    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+proc destroy_wire { net } {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
   }
-  puts "ECO routes every signal net again from the kept guides"
-  detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1
+}
+set route_stops 0
+while { 1 } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1 } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    puts "ECO route done after $route_stops stops"
+    break
+  }
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    lappend pins $pin
+  }
+  incr route_stops
+  puts "ECO route stop $route_stops: $message, pins without access point: $pins"
+  if { [llength $pins] == 0 || $route_stops > 3 } {
+    foreach net [$block getNets] {
+      if { [$net getSigType] ni {POWER GROUND} } {
+        destroy_wire $net
+      }
+    }
+    puts "ECO routes every signal net again from the kept guides"
+    detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1
+    break
+  }
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      error "ECO route: no cell for pin $pin"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    destroy_wire $net
+    puts "ECO routes [$net getName] again, the net of $pin"
+  }
 }
 
 # FILL

@@ -20,6 +20,15 @@ run P10 and T13 except the bench's run time, and `runs/signoff.csv` was written 
 ("Closure runs: scan order, slew at the partition pins, ECO route and the clean run").
 `runs/runs.rst` lists every run, and `runs/history.rst` the figures of the runs before this one.
 
+The top's flow at this commit is not the one that T14 ran, and it has not been through a whole
+`make signoff` yet; every figure below is T14's. Since e8825fc the top places a buffer beside
+each of the 1,788 partition signal pins, its ECO routes only the nets that its repair changed
+(with the route from the kept guides as fallback), and the ECO's hold margin is 8 ps. The clean
+run T15 of these changes was stopped in the top's detailed route because it could not end
+within its working session; its partition (P12) equalled P11 byte for byte. Runs E7 to E9 give
+what is known of the new stages ("Cause of the failed incremental routes (E7)" and "Partition
+pin buffers and the incremental ECO (T15, E8, E9)" in `runs/closure.rst`).
+
 ## Targets and results
 
 | target | limit | measured | run |
@@ -51,11 +60,13 @@ insertion delay, skew, hold buffers, SLVT share, IR drop, partition utilization 
 die area, workload throughput, mutants, coverage, scan shift, idle-to-full power, the four-state
 run, the hand-off views and the chip-level timing of the edges.
 
-Open items stand in `signoff/pending`. One row is open: `eco_incremental`, the top's ECO still
-routes every signal net again, after four incremental routes failed ("Closure runs: scan
-order, slew at the partition pins, ECO route and the clean run", "ECO route from kept guides").
-The aims of the closure issue that were not reached are listed below with their figures: hold
-of at least +5 ps at FF, data slew under 250 ps at SS.
+Open items stand in `signoff/pending`. One row is open: `eco_incremental`. Every ECO that
+ended so far routed every signal net again. The cause of the four failed incremental routes was
+found (an extraction in the same session rewrote the kept wires), and with it fixed the router
+comes within 800 violations and then stops on a kept net's pin without an access point; the
+stage now routes that net again and retries, which run E9 passed once, but no run has yet
+finished with it. The aims of the closure issue that were not reached are listed below with
+their figures: hold of at least +5 ps at FF, data slew under 250 ps at SS.
 
 Known weaknesses, from the run records in `runs/`:
 
@@ -66,20 +77,23 @@ Known weaknesses, from the run records in `runs/`:
   their LEF pins.
 - The kit has one set of extraction rules, so the SPEF of every corner carries the same
   parasitics.
-- The top's ECO routes every signal net again after its repair (72 minutes in T13). Four
-  incremental routes failed and the cause was not found (pending row `eco_incremental`). The
-  reroute moved the partition pins' clock arrivals by up to 16 ps after the trunk was balanced,
-  so skew across both levels is 94.1 ps at SS against the limit of 100 ps, and the top's setup
-  margin fell from +18.1 ps before the ECO to +11.1 ps. Routing again from the route stage's
-  guides (run E5, `make vole_fxm-eco-guides`) moved the arrivals by at most 3 ps. On T13's
-  database it signed off with setup +18.1 ps and data slew 259.5 ps, and skew across both
-  levels fell to 80.9 ps, but flat timing found one partition output net at 329.7 ps, so the
-  flow does not use it yet.
+- In T14 the top's ECO routed every signal net again after its repair (72 minutes). That moved
+  the partition pins' clock arrivals by up to 16 ps after the trunk was balanced, so skew across
+  both levels is 94.1 ps at SS against the limit of 100 ps, and the top's setup margin fell from
+  +18.1 ps before the ECO to +11.1 ps. Routing again from the route stage's guides (run E5)
+  moved the arrivals by at most 3 ps and is now the ECO's fallback; the incremental route is
+  the pending row `eco_incremental`.
 - Hold at FF is thin: +4.3 ps in the top's sign-off (an overhead store's SRAM data input),
   +4.0 ps in the partition's (a scan input) and +0.4 ps in flat timing (a partition `in_`
-  input of `u_part1`). The aim of +5 ps was missed at every level.
-- The worst data slew at the top is 291.6 ps at SS, over the aim of 250 ps. The repeaters at the
-  partition pins were not built; the top SDC's transition limit keeps every pin under 320 ps.
+  input of `u_part1`). The aim of +5 ps was missed at every level. The top's ECO now repairs
+  hold with an 8 ps margin (5 ps in T14); no run has measured the result yet. The partition's
+  flow is unchanged.
+- The worst data slew at the top is 291.6 ps at SS, over the aim of 250 ps; flat timing reads
+  304.3 ps at the far end of `csr_rdata[127]`, a net that a partition port buffer drives across
+  the stack. The flow now places a top buffer beside every partition signal pin so that the
+  top's repairs see those nets; no run has reached sign-off with them yet. Inside the
+  partition, flat timing reads up to 287.9 ps (`u_part*/place785/A`), which the partition's own
+  flow would have to take.
 - Hold repair at both levels places more cells than the routed design needs. The fixes at the
   cause listed in "Hold buffers and long nets" (repair by path kind after routing, a minimum
   input delay on the PHY and `in_` ports, an FF view of the SRAMs) were not run.
