@@ -425,5 +425,29 @@ E9 is the ECO stage as it now stands (the wire of the stopping pin's net taken o
 route run again) on E8's routed database, in a script outside the flow that takes out
 ``_02217_``'s wire before the first route, as the stage's second route would. Its repair
 changed the same 354 cells and took out the same 2,471 wires. The router went from 10,274
-violations to 780, and passed the third iteration where E8 had stopped (501 violations at 80%
-of it).
+violations to 780, passed the third iteration where E8 had stopped, and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 10274.   780.   480.   15.   1.   1.   0.
+    ECO route done after 0 stops
+    [INFO DRT-0267] cpu time = 10:10:49, elapsed time = 01:20:10
+
+80 minutes at eight threads on eight cores beside E8's route on seven more. The incremental
+route saves no time at this size: the router's first iterations still walk the whole die. Its
+gain is that the kept wires stay as they were timed. The ECO session's own readings (extracted
+after the route, both corners in one session):
+
+=========================================  ==============  ==============
+figure                                     before the ECO  after the ECO
+=========================================  ==============  ==============
+setup, func, SS (ps)                       +3.7            +2.0
+hold, FF (ps)                              -1.8            +5.8
+pins over their slew or load limit         5               0
+clock arrival, u_part0 to u_part3 (ps)     275.5 to 261.7  271.7 to 255.9
+top register and SRAM clock pins (ps)      454.9 to 516.0  455.2 to 518.1
+=========================================  ==============  ==============
+
+The partition pins' clock arrivals moved by up to 5.8 ps (``u_part3``). The incremental route
+took out every net with a wire beside a changed cell, clock nets included, which is the likely
+cause; leaving clock nets out of that rule is the next step, not yet run. The stage's setup
+reading of +2.0 ps comes before the threshold-voltage swaps; E9's database then went through
+the swap, final and view stages and a sign-off run (below, where they ended before landing).

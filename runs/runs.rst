@@ -40,7 +40,7 @@ E7     vole_fxm  ECO route trial, stopped [19]_         --        --        --  
 P12    fxm_part  clean run, views [20]_                 --        --        --         --        --       --
 T15    vole_fxm  clean run, stopped in route [20]_      --        --        --         --        --       --
 E8     vole_fxm  pin buffers, route, ECO [21]_          +3.7      --        -1.8       0         0        --
-E9     vole_fxm  ECO route with retry [22]_             --        --        --         --        --       --
+E9     vole_fxm  ECO route with retry [22]_             +2.0      --        +5.8       --        --       --
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -88,7 +88,8 @@ E9     vole_fxm  ECO route with retry [22]_             --        --        --  
    reading before its repair; its route stopped (DRT-1231) and fell back to the route from the
    kept guides, unfinished at landing (runs/closure.rst)
 .. [22] E8's routed database: the ECO stage that takes out the stopping pin's net and routes
-   again, that net taken out before the first route (runs/closure.rst)
+   again, that net taken out before the first route; routed with 0 violations; slack and hold
+   are the ECO session's reading after its route (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid

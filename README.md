@@ -64,8 +64,9 @@ Open items stand in `signoff/pending`. One row is open: `eco_incremental`. Every
 ended so far routed every signal net again. The cause of the four failed incremental routes was
 found (an extraction in the same session rewrote the kept wires), and with it fixed the router
 comes within 800 violations and then stops on a kept net's pin without an access point; the
-stage now routes that net again and retries, which run E9 passed once, but no run has yet
-finished with it. The aims of the closure issue that were not reached are listed below with
+stage now routes that net again and retries. Run E9 took E8's routed database through that
+stage to a clean route (0 violations, hold +5.8 ps at FF in the stage's own reading), but no
+whole `make signoff` has run it yet. The aims of the closure issue that were not reached are listed below with
 their figures: hold of at least +5 ps at FF, data slew under 250 ps at SS.
 
 Known weaknesses, from the run records in `runs/`:
