@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 # ROUTED PARASITICS
 # The SPEF comes from a session of its own (flow/common/extract.tcl on the same database):
 # extract_parasitics rewrites the routed wires it reads, and on T14's routed database it dropped
-# 30,273 of its 31,556 patch rectangles. The incremental routes T7, E1, E3 and E4 kept wires that
-# an extraction in their own session had rewritten so, and met 200,000 to 860,000 violations.
+# 30,273 of its 31,556 patch rectangles. The incremental routes of T7 and E4 (and most likely
+# E1 and E3, whose scripts were not kept) kept wires that an extraction in their own session
+# had rewritten so, and met 200,000 to 860,000 violations.
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_DIR)/${design}_$corner.spef
 }
