@@ -451,3 +451,21 @@ took out every net with a wire beside a changed cell, clock nets included, which
 cause; leaving clock nets out of that rule is the next step, not yet run. The stage's setup
 reading of +2.0 ps comes before the threshold-voltage swaps; E9's database then went through
 the swap, final and view stages and a sign-off run (below, where they ended before landing).
+
+E9's database went on through the threshold-voltage swaps (83 setup cells, 68 made faster, no
+hold cell changed), the final stage and the views, and then into a sign-off run
+(``signoff run signoff/vole_fxm.toml -j 8``, with P11's partition sign-off folder). The flow's
+final report read setup +54.2 ps and hold +6.8 ps. Sign-off's gate-level check failed to build::
+
+    ERROR gatesim      11 of 12 items passed, 337 s
+            error final/build: yosys exited with 1: .../layout/final.v:93738: ERROR: Failed to
+            detect width for identifier \partition_pin5163!
+
+The placement stage gave each pin buffer and its new net the same name (``insert_buffer
+-buffer_name partition_pin -net_name partition_pin``), so the netlist held a cell and a wire
+of one name, 1,788 times (counted by a probe outside the flow that compares the netlist's wire
+and cell names; on a placement with the fix it counts 0). The buffers are now
+``partition_pin_buf*`` and their nets ``partition_pin_net*`` (commit after f9b5149). The fix
+renames only; the placement with it found the same 1,788 buffers and a clean placement gate,
+but no run has taken it further, so E8's and E9's databases carry the old names and their
+sign-off cannot pass.

@@ -37,14 +37,16 @@ foreach inst [$block getInsts] {
     set pin [get_pins [$inst getName]/[$mterm getName]]
     if { [$iterm isOutputSignal] } {
       insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $pin_buffer_cell -location [list $x $y] \
-        -buffer_name partition_pin -net_name partition_pin
+        -buffer_name partition_pin_buf -net_name partition_pin_net
     } else {
       insert_buffer -load_pins $pin -buffer_cell $pin_buffer_cell -location [list $x $y] \
-        -buffer_name partition_pin -net_name partition_pin
+        -buffer_name partition_pin_buf -net_name partition_pin_net
     }
     incr pin_buffers
   }
 }
+# The buffers and their nets take different names: with one name for both (run E9), the netlist
+# held a cell and a wire of the same name, which sign-off's gate-level build refused.
 puts "partition pin buffers: $pin_buffers"
 
 # ELECTRICAL REPAIR
