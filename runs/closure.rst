@@ -465,7 +465,7 @@ The placement stage gave each pin buffer and its new net the same name (``insert
 -buffer_name partition_pin -net_name partition_pin``), so the netlist held a cell and a wire
 of one name, 1,788 times (counted by a probe outside the flow that compares the netlist's wire
 and cell names; on a placement with the fix it counts 0). The buffers are now
-``partition_pin_buf*`` and their nets ``partition_pin_net*`` (commit after f9b5149). The fix
+``partition_pin_buf*`` and their nets ``partition_pin_net*`` (commit 1756744). The fix
 renames only; the placement with it found the same 1,788 buffers and a clean placement gate,
 but no run has taken it further, so E8's and E9's databases carry the old names and their
 sign-off cannot pass.

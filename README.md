@@ -27,7 +27,9 @@ each of the 1,788 partition signal pins, its ECO routes only the nets that its r
 run T15 of these changes was stopped in the top's detailed route because it could not end
 within its working session; its partition (P12) equalled P11 byte for byte. Runs E7 to E9 give
 what is known of the new stages ("Cause of the failed incremental routes (E7)" and "Partition
-pin buffers and the incremental ECO (T15, E8, E9)" in `runs/closure.rst`).
+pin buffers and the incremental ECO (T15, E8, E9)" in `runs/closure.rst`). E9's sign-off run
+failed its gate-level build, because the pin buffers and their nets shared names; the names are
+fixed since, and no run has gone through sign-off with the fix.
 
 ## Targets and results
 
