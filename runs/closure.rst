@@ -461,6 +461,13 @@ final report read setup +54.2 ps and hold +6.8 ps. Sign-off's gate-level check f
             error final/build: yosys exited with 1: .../layout/final.v:93738: ERROR: Failed to
             detect width for identifier \partition_pin5163!
 
+The same yosys error stopped rtl, structure, crossings, equiv, power and ir, and parasitics
+failed at every corner with "1786 of 25194 loaded nets have no or partial parasitics"
+(``partition_pin5619`` and on), the pin buffers' nets read against SPEF names that stand for
+cells too. placement, size, grid, design, electrical, corners, slack, macros, coverage, bench,
+routing, lvs, clocks, constrained, exceptions and sdc passed; slack's pass is worth little with
+1,786 nets unannotated. The run had not ended at landing (drc and the later checks).
+
 The placement stage gave each pin buffer and its new net the same name (``insert_buffer
 -buffer_name partition_pin -net_name partition_pin``), so the netlist held a cell and a wire
 of one name, 1,788 times (counted by a probe outside the flow that compares the netlist's wire
