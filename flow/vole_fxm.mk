@@ -161,8 +161,8 @@ vole_fxm-picture: runs/vole_fxm_layout.png runs/vole_fxm_overview.png
 vole_fxm-overview: runs/vole_fxm_overview.png
 
 # ECO ON THE ROUTED DATABASE
-# Repair on extracted parasitics, with the scan and test enables free, and only the nets that
-# the repair changed routed again. The extraction runs in a session of its own, since it
+# Repair on extracted parasitics, with the scan and test enables free, and every signal net
+# routed again from the kept guides. The extraction runs in a session of its own, since it
 # rewrites the wires of the database that it reads.
 .PHONY: vole_fxm-eco
 vole_fxm-eco: $(VOLE_DIR)/route/eco.odb

@@ -354,8 +354,9 @@ take out the wires of the nets whose pins changed or moved and of those with a w
 (``pin_access``) before the detailed route, and, should the router still stop, take out every
 signal wire and route again from the kept guides (E5's method). It also raised the hold margin
 of the repair from 5 to 8 ps, for the aim of +5 ps of flat hold at FF. Run E8 below showed that
-``pin_access`` changes nothing, so the stage now takes out the wire of the stopping pin's net
-instead and routes again, up to three times, before it falls back (run E9).
+``pin_access`` changes nothing; the stage then took out the wire of the stopping pin's net
+instead and routed again, up to three times, before falling back (run E9), and after E8's
+fallback it was set back to E5's route alone (the end of this record).
 
 Partition pin buffers and the incremental ECO (T15, E8, E9)
 -----------------------------------------------------------
@@ -417,11 +418,14 @@ E8's ECO took out 2,471 wires (683 nets with changed pins, 1,788 beside a change
 router went from 10,283 violations after its first iteration to 785 after its second, and
 stopped again with DRT-1231, on ``u_pad_strip.block_out[225]_reg/SI`` (net ``_02217_``, kept
 wire). ``pin_access`` before the route had covered every instance (29,455 scanned) and did not
-prevent it. The stage fell back to the route from the kept guides, as written; that route
-(7,547, 1,364 and 1,026 violations after its first three iterations) was still running at
-landing, so E8 has no final figures.
+prevent it. The stage fell back, in the same session, to the route from the kept guides, as
+written. That route went 7,547, 1,364, 1,026, 625, 615 and then 614 violations in every
+iteration to the 64th, and the stage wrote its database with them (``drc_eco.rpt``: 328 metal
+spacing, 189 LEF rule, 66 shorts, many against VDD and VSS). E5 had run the same route in a
+fresh session and ended clean, so a second detailed route in one session, after the first
+stopped on an error, is not sound. E8's later stages ran on that database and are not taken.
 
-E9 is the ECO stage as it now stands (the wire of the stopping pin's net taken out and the
+E9 was the ECO stage of commit b053835 (the wire of the stopping pin's net taken out and the
 route run again) on E8's routed database, in a script outside the flow that takes out
 ``_02217_``'s wire before the first route, as the stage's second route would. Its repair
 changed the same 354 cells and took out the same 2,471 wires. The router went from 10,274
@@ -476,3 +480,11 @@ and cell names; on a placement with the fix it counts 0). The buffers are now
 renames only; the placement with it found the same 1,788 buffers and a clean placement gate,
 but no run has taken it further, so E8's and E9's databases carry the old names and their
 sign-off cannot pass.
+
+Since E8's fallback and E9's retry both relied on a second detailed route in the session of a
+stopped one, the ECO stage no longer tries the incremental route: it extracts in a session of
+its own, keeps every guide by the incremental global route around the repair, and routes every
+signal net again from them (E5's method, which signed off on T13's database), with the hold
+margin of 8 ps. A retry that writes the database after a stop and routes again in a new session
+is the next step for ``eco_incremental``. No run has taken this stage, nor the pin buffers
+beyond placement, to sign-off.

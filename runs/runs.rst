@@ -39,7 +39,7 @@ T14    vole_fxm  clean run, GDS, SIGNOFF PASS [17]_     +11.1     0         +4.3
 E7     vole_fxm  ECO route trial, stopped [19]_         --        --        --         --        --       --
 P12    fxm_part  clean run, views [20]_                 --        --        --         --        --       --
 T15    vole_fxm  clean run, stopped in route [20]_      --        --        --         --        --       --
-E8     vole_fxm  pin buffers, route, ECO [21]_          +3.7      --        -1.8       0         0        --
+E8     vole_fxm  pin buffers, route, ECO [21]_          +3.7      --        -1.8       0         614      --
 E9     vole_fxm  ECO route with retry [22]_             +2.0      --        +5.8       --        --       --
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
@@ -85,8 +85,9 @@ E9     vole_fxm  ECO route with retry [22]_             +2.0      --        +5.8
 .. [20] ``make signoff THREADS=8 RUN=T15 SIGNOFF_ARGS=--record`` of d566494, stopped in the
    top's detailed route; P12's netlist, views and LEF equal P11's byte for byte
 .. [21] the top stages of d566494 from placement on P11's partition; slack and hold are the ECO's
-   reading before its repair; its route stopped (DRT-1231) and fell back to the route from the
-   kept guides, unfinished at landing (runs/closure.rst)
+   reading before its repair; its route stopped (DRT-1231) and fell back, in the same session, to
+   the route from the kept guides, which ended after 64 iterations with 614 violations
+   (runs/closure.rst)
 .. [22] E8's routed database: the ECO stage that takes out the stopping pin's net and routes
    again, that net taken out before the first route; routed with 0 violations; slack and hold
    are the ECO session's reading after its route (runs/closure.rst)

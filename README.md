@@ -22,8 +22,9 @@ run P10 and T13 except the bench's run time, and `runs/signoff.csv` was written 
 
 The top's flow at this commit is not the one that T14 ran, and it has not been through a whole
 `make signoff` yet; every figure below is T14's. Since e8825fc the top places a buffer beside
-each of the 1,788 partition signal pins, its ECO routes only the nets that its repair changed
-(with the route from the kept guides as fallback), and the ECO's hold margin is 8 ps. The clean
+each of the 1,788 partition signal pins, its ECO extracts in a session of its own and routes
+every signal net again from the route stage's guides (run E5's method), and the ECO's hold
+margin is 8 ps. The clean
 run T15 of these changes was stopped in the top's detailed route because it could not end
 within its working session; its partition (P12) equalled P11 byte for byte. Runs E7 to E9 give
 what is known of the new stages ("Cause of the failed incremental routes (E7)" and "Partition
@@ -66,9 +67,10 @@ Open items stand in `signoff/pending`. One row is open: `eco_incremental`. Every
 ended so far routed every signal net again. The cause of the four failed incremental routes was
 found (an extraction in the same session rewrote the kept wires), and with it fixed the router
 comes within 800 violations and then stops on a kept net's pin without an access point; the
-stage now routes that net again and retries. Run E9 took E8's routed database through that
-stage to a clean route (0 violations, hold +5.8 ps at FF in the stage's own reading), but no
-whole `make signoff` has run it yet. The aims of the closure issue that were not reached are listed below with
+router can stop on a kept net's pin without an access point. Run E9 routed E8's database
+incrementally to 0 violations with that net taken out beforehand, but a second detailed route
+in the same session after such a stop ended with 614 violations (E8), so the flow routes every
+signal net from the kept guides until a retry in a session of its own is built. The aims of the closure issue that were not reached are listed below with
 their figures: hold of at least +5 ps at FF, data slew under 250 ps at SS.
 
 Known weaknesses, from the run records in `runs/`:
@@ -84,8 +86,8 @@ Known weaknesses, from the run records in `runs/`:
   the partition pins' clock arrivals by up to 16 ps after the trunk was balanced, so skew across
   both levels is 94.1 ps at SS against the limit of 100 ps, and the top's setup margin fell from
   +18.1 ps before the ECO to +11.1 ps. Routing again from the route stage's guides (run E5)
-  moved the arrivals by at most 3 ps and is now the ECO's fallback; the incremental route is
-  the pending row `eco_incremental`.
+  moved the arrivals by at most 3 ps and is now the ECO's route; the incremental route is the
+  pending row `eco_incremental`.
 - Hold at FF is thin: +4.3 ps in the top's sign-off (an overhead store's SRAM data input),
   +4.0 ps in the partition's (a scan input) and +0.4 ps in flat timing (a partition `in_`
   input of `u_part1`). The aim of +5 ps was missed at every level. The top's ECO now repairs
