@@ -9,9 +9,9 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # PARTITION PIN BUFFERS
 # Each signal pin of a partition gets a top buffer of its own, beside the pin and just clear of
-# the partition's halo. A partition's port cell then drives a stub of a few microns, which its
-# timing view models as flat timing sees it, and every long net that crosses the partition stack
-# starts or ends at a top cell that the repair below can size and buffer. In run T14, partition
+# the partition's halo. A partition's port cell then drives only a stub of a few microns, and
+# every long net that crosses the partition stack starts or ends at a top cell that the repairs
+# can size and buffer. No run has yet measured the effect at sign-off. In run T14, partition
 # port buffers (BUFx2) drove up to 38 fF of top wire, and flat timing read 304.3 ps at SS at the
 # far end of csr_rdata[127], where the top's sign-off, reading the partition's view, saw less.
 set block [ord::get_db_block]
