@@ -87,7 +87,8 @@ E9     vole_fxm  ECO route with retry [22]_             +2.0      --        +5.8
 .. [21] the top stages of d566494 from placement on P11's partition; slack and hold are the ECO's
    reading before its repair; its route stopped (DRT-1231) and fell back, in the same session, to
    the route from the kept guides, which ended after 64 iterations with 614 violations
-   (runs/closure.rst)
+   (runs/closure.rst); its final GDS is pictured in runs/vole_fxm_layout_E8.png, made by
+   flow/common/layout_png.py
 .. [22] E8's routed database: the ECO stage that takes out the stopping pin's net and routes
    again, that net taken out before the first route; routed with 0 violations; slack and hold
    are the ECO session's reading after its route (runs/closure.rst)

@@ -24,8 +24,7 @@ The top's flow at this commit is not the one that T14 ran, and it has not been t
 `make signoff` yet; every figure below is T14's. Since e8825fc the top places a buffer beside
 each of the 1,788 partition signal pins, its ECO extracts in a session of its own and routes
 every signal net again from the route stage's guides (run E5's method), and the ECO's hold
-margin is 8 ps. The clean
-run T15 of these changes was stopped in the top's detailed route because it could not end
+margin is 8 ps. The clean run T15 of these changes was stopped in the top's detailed route because it could not end
 within its working session; its partition (P12) equalled P11 byte for byte. Runs E7 to E9 give
 what is known of the new stages ("Cause of the failed incremental routes (E7)" and "Partition
 pin buffers and the incremental ECO (T15, E8, E9)" in `runs/closure.rst`). E9's sign-off run
@@ -64,14 +63,14 @@ die area, workload throughput, mutants, coverage, scan shift, idle-to-full power
 run, the hand-off views and the chip-level timing of the edges.
 
 Open items stand in `signoff/pending`. One row is open: `eco_incremental`. Every ECO that
-ended so far routed every signal net again. The cause of the four failed incremental routes was
-found (an extraction in the same session rewrote the kept wires), and with it fixed the router
-comes within 800 violations and then stops on a kept net's pin without an access point; the
-router can stop on a kept net's pin without an access point. Run E9 routed E8's database
-incrementally to 0 violations with that net taken out beforehand, but a second detailed route
-in the same session after such a stop ended with 614 violations (E8), so the flow routes every
-signal net from the kept guides until a retry in a session of its own is built. The aims of the closure issue that were not reached are listed below with
-their figures: hold of at least +5 ps at FF, data slew under 250 ps at SS.
+went on to sign-off so far routed every signal net again. The cause of the four failed
+incremental routes was found (an extraction in the same session rewrote the kept wires); with
+it fixed, the router comes within 800 violations and then can stop on a kept net's pin without
+an access point. Run E9 routed E8's database incrementally to 0 violations with that net taken
+out beforehand, but a second detailed route in the same session after such a stop ended with
+614 violations (E8), so the flow routes every signal net from the kept guides until a retry in
+a session of its own is built. The aims of the closure issue that were not reached are listed
+below with their figures: hold of at least +5 ps at FF, data slew under 250 ps at SS.
 
 Known weaknesses, from the run records in `runs/`:
 
