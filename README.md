@@ -63,7 +63,7 @@ die area, workload throughput, mutants, coverage, scan shift, idle-to-full power
 run, the hand-off views and the chip-level timing of the edges.
 
 Open items stand in `signoff/pending`. One row is open: `eco_incremental`. Every ECO that
-went on to sign-off so far routed every signal net again. The cause of the four failed
+signed off so far routed every signal net again. The cause of the four failed
 incremental routes was found (an extraction in the same session rewrote the kept wires); with
 it fixed, the router comes within 800 violations and then can stop on a kept net's pin without
 an access point. Run E9 routed E8's database incrementally to 0 violations with that net taken
