@@ -152,16 +152,31 @@ partition-budgets: flat-timing scripts/latency_table.py constraints/fxm_part.sdc
 # each, and then the project's own measurements, the hand-off folder, the chip-level timing of
 # its edges and the two generated tables. RUN names the run. Every step runs before the status
 # is returned.
+# The partition's sign-off runs in the background while the top is laid out; the top's waits
+# for it, since its levels check reads the partition's sign-off folder. The project's checks
+# then run in one make, CHECK_JOBS at a time, so that each runs once (latency-table and
+# partition-budgets used to run clock-report and flat-timing a second time); SIGNOFF_ORDER
+# gives integration-timing the hand-off folder and clock figures that it reads.
 # SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv after a change that moves them;
 # the record check compares a run without it against the committed file.
-signoff: fxm_part-views fxm_part-report fxm_part-picture vole_fxm-views vole_fxm-report vole_fxm-picture
+SIGNOFF_CHECKS := flat-timing clock-report scan-shift power-ratio xprop handoff integration-timing \
+  latency-table partition-budgets hold-buffers
+CHECK_JOBS ?= 3
+ifeq ($(SIGNOFF_ORDER),1)
+integration-timing: handoff clock-report
+endif
+
+signoff: fxm_part-views fxm_part-report fxm_part-picture
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/fxm_part.toml -j $(THREADS) --out $(BUILD)/signoff/fxm_part $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/fxm_part.toml -j $(THREADS) --out $(BUILD)/signoff/fxm_part $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff/fxm_part.log 2>&1 & part=$$!; \
+	$(MAKE) vole_fxm-views vole_fxm-report vole_fxm-picture || status=1; \
+	wait $$part || status=1; \
+	cat $(BUILD)/signoff/fxm_part.log; \
 	signoff run signoff/vole_fxm.toml -j $(THREADS) --out $(BUILD)/signoff/vole_fxm $(SIGNOFF_ARGS) || status=1; \
-	for check in flat-timing clock-report scan-shift power-ratio xprop handoff integration-timing \
-	    latency-table partition-budgets hold-buffers; do \
-	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
-	done; \
+	$(MAKE) -k -j $(CHECK_JOBS) --output-sync=target SIGNOFF_ORDER=1 $(SIGNOFF_CHECKS) \
+	  || { echo "a project check failed: make names it above"; status=1; }; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
