@@ -171,6 +171,31 @@ $(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VO
 	$(VOLE_ENV) INPUT=$< SPEF_DIR=$(@D)/eco_before ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) \
 	  -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
 
+# INCREMENTAL ECO ROUTE
+# The same repair, with only the changed nets routed again, each try of the route in a session
+# of its own from the repaired database. A try that stops on a pin without an access point
+# exits with status 3 and names the pin's net, which the next try takes out as well. The flow
+# does not use this database yet (signoff/pending, eco_incremental).
+.PHONY: vole_fxm-eco-incremental
+VOLE_ECO_INCREMENTAL := $(VOLE_DIR)/route/eco_incremental
+VOLE_ECO_TRIES := 4
+vole_fxm-eco-incremental: $(VOLE_ECO_INCREMENTAL)/eco.odb
+$(VOLE_ECO_INCREMENTAL)/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VOLE_FLOW)/eco_route.tcl \
+    $(VOLE_FLOW)/fill.tcl flow/common/extract.tcl
+	mkdir -p $(@D)
+	$(VOLE_ENV) INPUT=$< OUTPUT_DIR=$(@D)/eco_before $(VOLE_OPENROAD) -log $(@D)/eco_extract.log flow/common/extract.tcl
+	$(VOLE_ENV) INPUT=$< SPEF_DIR=$(@D)/eco_before ECO_ROUTE=incremental REPORT_DIR=$(@D) $(VOLE_OPENROAD) \
+	  -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
+	rm -f $(@D)/stop_nets.txt
+	for try in $$(seq $(VOLE_ECO_TRIES)); do \
+	  $(VOLE_ENV) INPUT=$(@D)/eco_placed.odb STOP_NETS=$(@D)/stop_nets.txt REPORT_DIR=$(@D) \
+	    ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco_route_$$try.log $(VOLE_FLOW)/eco_route.tcl; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "ECO route stopped $(VOLE_ECO_TRIES) times"; exit 1
+
 # THRESHOLD VOLTAGE SWAPS
 # The last setup, slew and hold misses are mended by flavour swaps alone, which keep the wires.
 .PHONY: vole_fxm-eco-vt

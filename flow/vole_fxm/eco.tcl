@@ -2,6 +2,11 @@ set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/vole_fxm/clock_sinks.tcl
 set report_dir $::env(VOLE_DIR)/route
+set eco_route guides
+if { [info exists ::env(ECO_ROUTE)] } {
+  set eco_route $::env(ECO_ROUTE)
+  set report_dir $::env(REPORT_DIR)
+}
 set block [ord::get_db_block]
 
 # ROUTED PARASITICS
@@ -30,6 +35,29 @@ proc cell_signature { inst } {
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [cell_signature $inst]
+}
+
+# NETS BEFORE THE REPAIR
+# A net's signature is the list of its pins with their cells' signatures, so that a net whose
+# pins changed, moved or were resized differs. Only the incremental route needs it.
+proc net_signature { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [cell_signature $inst]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PIN [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+if { $eco_route eq "incremental" } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      dict set nets_before [$net getName] [net_signature $net]
+    }
+  }
 }
 
 # REPAIR
@@ -84,6 +112,98 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO changed $changed_cells cells"
+
+# INCREMENTAL ROUTE
+# Only the nets that the repair changed lose their wires, and the route runs in a session of
+# its own (flow/vole_fxm/eco_route.tcl), so that a stop on a pin without an access point can
+# start again from this database with that pin's net taken out too.
+if { $eco_route eq "incremental" } {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $placed $name] || [dict get $placed $name] ne [cell_signature $inst] } {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set reroute [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net] } {
+      dict set reroute $name pins
+    }
+  }
+  set changed_pins [dict size $reroute]
+  puts "ECO nets with changed pins $changed_pins"
+
+  # A signal net that keeps its pins but has a shape on M1 to M3 within 0.1 um of a new, moved
+  # or resized cell loses its wire too, since the cell's pins may now touch it. Clock nets keep
+  # theirs: in run E9 this rule took 1,788 nets, clock nets among them, and the partitions'
+  # clock arrivals moved by up to 5.8 ps. The router mends a clock wire that does touch a pin.
+  set halo [expr {[$block getDbUnitsPerMicron] / 10}]
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $reroute [$net getName]] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set hit 0
+    $path_itr begin $wire
+    while { !$hit && [$path_itr getNextPath $path] } {
+      while { [$path_itr getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set layer [[[$shape getTechVia] getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if { $layer ni {M1 M2 M3} } {
+          continue
+        }
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if { [$shape xMax] >= $x0 - $halo && [$shape xMin] <= $x1 + $halo &&
+               [$shape yMax] >= $y0 - $halo && [$shape yMin] <= $y1 + $halo } {
+            set hit 1
+            break
+          }
+        }
+        if { $hit } {
+          break
+        }
+      }
+    }
+    if { $hit } {
+      dict set reroute [$net getName] near
+    }
+  }
+  puts "ECO nets with a wire beside a changed cell [expr {[dict size $reroute] - $changed_pins}]"
+
+  set clock_nets 0
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if { [$net getSigType] eq "CLOCK" } {
+      incr clock_nets
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO nets routed again [dict size $reroute], clock nets among them $clock_nets"
+  global_connect
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  write_db $report_dir/eco_placed.odb
+  exit
+}
 
 # ROUTE AGAIN FROM THE KEPT GUIDES
 # Every signal net is routed again from the guides that the incremental global route kept, so
