@@ -488,3 +488,105 @@ signal net again from them (E5's method, which signed off on T13's database), wi
 margin of 8 ps. A retry that writes the database after a stop and routes again in a new session
 is the next step for ``eco_incremental``. No run has taken this stage, nor the pin buffers
 beyond placement, to sign-off.
+
+Clean run T16 and the incremental route in sessions of its own (E10)
+--------------------------------------------------------------------
+
+T16 is ``make signoff THREADS=8 RUN=T16 SIGNOFF_ARGS=--record`` of commit fc23668, in a clean
+clone with an empty build folder, pinned to ten cores. Since fc23668 the sign-off target runs the
+partition's sign-off in the background beside the top's layout and the project checks in one make,
+three at a time. The run took 4 h 52 min, against 5 h 46 min for T14 (times from the files'
+dates): partition to views 59 min, top to detailed route 90 min (route 69 min), ECO 78 min
+(route 73 min), both sign-off runs done at 4 h 23 min, checks 28 min.
+
+The partition, P13, equals P11 byte for byte (final netlist, slow and fast Liberty, LEF), and its
+sign-off gives the same figures: SIGNOFF PASS, 28 checks, setup +1.8 ps, hold +4.0 ps. The top
+stages up to the detailed route repeat E8's figures exactly (after repair at global route +68.0 /
++6.3 ps, route 0 violations, 317,852 um), so the pin-buffer names changed nothing there.
+
+===========================================  ==============  ==============
+figure                                       T14             T16
+===========================================  ==============  ==============
+ECO cells changed                            307             340
+sign-off setup, func / shift, SS (ps)        +11.1 / +26.8   +17.6 / +1.9
+sign-off hold, FF (ps)                       +4.3            +5.8
+worst data slew, SS (ps)                     291.6           278.2
+top cell area (um2)                          3,198.5         3,337.9
+placed cells, top                            21,544          23,408
+flat setup, func / shift, SS (ps)            +11.1 / +11.4   +17.6 / -12.5
+flat hold, FF (ps)                           +0.4            +3.7
+skew across both levels, SS / FF (ps)        94.1 / 86.1     103.4 / 94.4
+insertion delay, SS (ps)                     547.0           554.9
+hold buffers, both levels                    7.24%           7.22%
+===========================================  ==============  ==============
+
+Sign-off passed at both levels::
+
+    SIGNOFF PASS fxm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vole_fxm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The pin buffers and the 8 ps hold margin did what they were for at the top: hold at FF rose to
++5.8 ps in sign-off and +3.7 ps flat (a partition ``in_`` input of ``u_part0``), and the worst
+data slew fell to 278.2 ps (``_25986_/SE``, a scan enable), over the aim of 250 ps still. Two of
+the project's checks failed::
+
+    FAIL skew 103.4 ps over 100 ps
+    FAIL setup WNS -12.5 ps
+
+Skew: the ECO's route from the kept guides moved the partition pins' clock arrivals (the ECO
+session's own reading, both corners loaded) from 275.5 / 267.5 / 264.6 / 261.7 ps to 284.7 /
+277.8 / 274.2 / 269.3 ps for ``u_part0`` to ``u_part3``, later by 7.6 to 10.3 ps, after the trunk
+had been balanced to the routed partitions. The partitions hold the latest flops, so the skew
+across both levels grew from 94.1 ps in T14 to 103.4 ps. E5 had moved them by at most 3 ps with
+the same method on T13's database, so the guides alone do not hold the clock arrivals.
+
+Shift setup: flat timing in shift mode at SS fails on the one-cycle bound from ``core_rst_n`` to
+``u_reg_bridge.align_expect[29]_reg/D`` (TNS -84.6 ps), a path of the top alone. Its last stage,
+``_20604_`` (OA211x2), takes 125 ps at the far end of the reset fan-out that the ECO routed
+again. Sign-off reads the same bound in shift mode at +1.9 ps; the 14 ps between the two
+readings on a path without a partition was not diagnosed.
+
+Because clock-report and flat-timing failed, make did not build latency-table and
+partition-budgets, which depend on them, nor integration-timing, which the sign-off target now
+orders after clock-report. The sequential loop of T14 would have run them regardless.
+``make integration-timing`` was then run by hand in the same clone on T16's build folder: PASS in
+both modes at SS and FF, worst setup +139.9 ps (``odu0_block_count``, func, SS), worst hold
++23.7 ps (``scan_in``, FF), and the latency moved by 100 ps either way fails, as it must.
+
+E10 is the new target ``make vole_fxm-eco-incremental THREADS=4`` on a copy of E8's routed
+database (the pin buffers under their old names, which do not matter to the route). The ECO
+session repairs as the flow's stage does, takes out only the wires of nets whose pins changed and
+of signal nets beside a changed cell, now leaving clock nets out of that rule, and writes the
+repaired database. Each try of the detailed route then runs in a new session from that database::
+
+    ECO nets with changed pins 683
+    ECO nets with a wire beside a changed cell 1685
+    ECO nets routed again 2368, clock nets among them 0
+    try 1:  Number of violations = 10065.   724.
+            [ERROR DRT-1231] Pin u_pad_strip.block_out\[225\]_reg/SI does not have access point
+            ECO route stopped on u_pad_strip.block_out\[225\]_reg/SI, net _02217_
+    try 2:  ECO route takes out 1 more nets
+            Number of violations = 10062.   724.   487.   13.   1.   1.   0.
+            [INFO DRT-0267] cpu time = 09:03:16, elapsed time = 02:18:43
+
+The first try stopped where E8 had, and the second, with ``_02217_`` taken out, routed clean.
+At four threads the two tries took 1 h 57 min and 2 h 24 min. The stage's reading after the
+route (extracted, both corners in one session):
+
+=========================================  ==============  ==============  ==============
+figure                                     before the ECO  E9, after       E10, after
+=========================================  ==============  ==============  ==============
+setup, func, SS (ps)                       +3.7            +2.0            +1.3
+hold, FF (ps)                              -1.8            +5.8            +6.0
+clock arrival, u_part0 to u_part3 (ps)     275.5 to 261.7  271.7 to 255.9  271.5 to 255.6
+top register and SRAM clock pins (ps)      454.9 to 516.0  455.2 to 518.1  455.2 to 517.1
+=========================================  ==============  ==============  ==============
+
+With no clock net routed again, the partition pins' clock arrivals still moved, by -2.5 to -6.1
+ps, within 0.3 ps of E9, which had routed 103 clock nets again. The E9 record's likely cause
+(clock nets beside changed cells) is therefore wrong; what moves them was not measured (the
+clock nets' extracted capacitance before and after, coupling to the new wires included, would
+show it). The incremental route moved them earlier and by less than the route from the kept
+guides in T16 (later by 7.6 to 10.3 ps), which is what the skew limit needs, but E10 stopped at
+the ECO stage: its database went through neither the swaps nor sign-off, and the flow's ECO stage
+still routes every signal net from the kept guides.

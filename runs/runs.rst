@@ -41,6 +41,9 @@ P12    fxm_part  clean run, views [20]_                 --        --        --  
 T15    vole_fxm  clean run, stopped in route [20]_      --        --        --         --        --       --
 E8     vole_fxm  pin buffers, route, ECO [21]_          +3.7      --        -1.8       0         614      --
 E9     vole_fxm  ECO route with retry [22]_             +2.0      --        +5.8       --        --       --
+P13    fxm_part  clean run, GDS, SIGNOFF PASS [23]_     +1.8      0         +4.0       0         0        1,648
+T16    vole_fxm  clean run, 2 checks fail [23]_         +1.9      0         +5.8       0         0        3,338
+E10    vole_fxm  incremental ECO, two sessions [24]_    +1.3      --        +6.0       --        0        --
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -92,6 +95,14 @@ E9     vole_fxm  ECO route with retry [22]_             +2.0      --        +5.8
 .. [22] E8's routed database: the ECO stage that takes out the stopping pin's net and routes
    again, that net taken out before the first route; routed with 0 violations; slack and hold
    are the ECO session's reading after its route (runs/closure.rst)
+.. [23] ``make signoff THREADS=8 RUN=T16 SIGNOFF_ARGS=--record`` of fc23668 in a clean clone with
+   an empty build folder; P13's netlist, views and LEF equal P11's byte for byte; T16's sign-off
+   passed, and the project's clock report (skew 103.4 ps at SS) and flat timing (shift, SS,
+   setup -12.5 ps) failed, so latency-table, partition-budgets and integration-timing were not
+   made in the run (runs/closure.rst)
+.. [24] ``make vole_fxm-eco-incremental THREADS=4`` on a copy of E8's routed database: the first
+   route session stopped on DRT-1231, the second, with that pin's net taken out, routed clean;
+   slack and hold are the stage's reading after its route (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
@@ -105,5 +116,5 @@ E6     vole_fxm  E5 again from make [18]_               --        --        --  
 Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate"
 (T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
 ECO and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO
-route and the clean run" (P7 to P12, T11 to T15, E4 to E9), "Hold buffers and long nets" (P4, T10), "Testbench and
+route and the clean run" (P7 to P13, T11 to T16, E4 to E10), "Hold buffers and long nets" (P4, T10), "Testbench and
 model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10 and T13).
