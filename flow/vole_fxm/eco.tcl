@@ -141,8 +141,9 @@ if { $eco_route eq "incremental" } {
 
   # A signal net that keeps its pins but has a shape on M1 to M3 within 0.1 um of a new, moved
   # or resized cell loses its wire too, since the cell's pins may now touch it. Clock nets keep
-  # theirs: in run E9 this rule took 1,788 nets, clock nets among them, and the partitions'
-  # clock arrivals moved by up to 5.8 ps. The router mends a clock wire that does touch a pin.
+  # theirs, so that the balanced tree keeps the wires it was timed with; the router mends a
+  # clock wire that does touch a pin. (In run E10 the partitions' clock arrivals still moved by
+  # up to 6.1 ps, as much as in E9, which routed 103 clock nets again.)
   set halo [expr {[$block getDbUnitsPerMicron] / 10}]
   set path_itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
