@@ -543,8 +543,14 @@ the same method on T13's database, so the guides alone do not hold the clock arr
 Shift setup: flat timing in shift mode at SS fails on the one-cycle bound from ``core_rst_n`` to
 ``u_reg_bridge.align_expect[29]_reg/D`` (TNS -84.6 ps), a path of the top alone. Its last stage,
 ``_20604_`` (OA211x2), takes 125 ps at the far end of the reset fan-out that the ECO routed
-again. Sign-off reads the same bound in shift mode at +1.9 ps; the 14 ps between the two
-readings on a path without a partition was not diagnosed.
+again. Sign-off reads the same bound in shift mode at +1.9 ps. The data path's delays are equal
+in both reports; the 14.4 ps lies in the launch reference. The SDC sets the input delay at a
+register near the mean core_clk arrival, and sign-off's session of the top starts it at 486.1 ps
+(``u_compact.middle_block[501]_reg/CLK``), the flat session, whose mean includes the partitions'
+later registers, at 500.5 ps::
+
+    sign-off:  0.0000    0.4861 v input external delay
+    flat:         0.0     500.5 v input external delay
 
 Because clock-report and flat-timing failed, make did not build latency-table and
 partition-budgets, which depend on them, nor integration-timing, which the sign-off target now

@@ -67,7 +67,9 @@ Open items stand in `signoff/pending`:
   been balanced, so skew grew from T14's 94.1 ps to 103.4 ps.
 - `flat_setup_shift`: the one-cycle bound from `core_rst_n` to
   `u_reg_bridge.align_expect[29]_reg` misses by 12.5 ps in flat timing, while sign-off reads
-  +1.9 ps on the same bound; the difference was not diagnosed.
+  +1.9 ps on the same bound. The path's delays are equal in both; the input delay is set at a
+  register near the mean core_clk arrival, which is 14.4 ps later in the flat session, whose
+  mean includes the partitions' registers.
 - `eco_incremental`: the incremental ECO route now runs each try in a session of its own
   (`make vole_fxm-eco-incremental`). On E8's routed database (trial E10) the first try stopped on
   a kept net's pin without an access point, and the second, with that net taken out, routed
