@@ -155,16 +155,14 @@ partition-budgets: flat-timing scripts/latency_table.py constraints/fxm_part.sdc
 # The partition's sign-off runs in the background while the top is laid out; the top's waits
 # for it, since its levels check reads the partition's sign-off folder. The project's checks
 # then run in one make, CHECK_JOBS at a time, so that each runs once (latency-table and
-# partition-budgets used to run clock-report and flat-timing a second time); SIGNOFF_ORDER
-# gives integration-timing the hand-off folder and clock figures that it reads.
+# partition-budgets used to run clock-report and flat-timing a second time). integration-timing
+# reads the hand-off folder and the clock figures, so it runs after them in a make of its own,
+# whatever the other checks gave (in run T16 a prerequisite's failure kept it from running).
 # SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv after a change that moves them;
 # the record check compares a run without it against the committed file.
-SIGNOFF_CHECKS := flat-timing clock-report scan-shift power-ratio xprop handoff integration-timing \
-  latency-table partition-budgets hold-buffers
+SIGNOFF_CHECKS := flat-timing clock-report scan-shift power-ratio xprop handoff latency-table \
+  partition-budgets hold-buffers
 CHECK_JOBS ?= 3
-ifeq ($(SIGNOFF_ORDER),1)
-integration-timing: handoff clock-report
-endif
 
 signoff: fxm_part-views fxm_part-report fxm_part-picture
 	mkdir -p $(BUILD)/signoff
@@ -175,8 +173,9 @@ signoff: fxm_part-views fxm_part-report fxm_part-picture
 	wait $$part || status=1; \
 	cat $(BUILD)/signoff/fxm_part.log; \
 	signoff run signoff/vole_fxm.toml -j $(THREADS) --out $(BUILD)/signoff/vole_fxm $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k -j $(CHECK_JOBS) --output-sync=target SIGNOFF_ORDER=1 $(SIGNOFF_CHECKS) \
+	$(MAKE) -k -j $(CHECK_JOBS) --output-sync=target $(SIGNOFF_CHECKS) \
 	  || { echo "a project check failed: make names it above"; status=1; }; \
+	$(MAKE) integration-timing || { echo "integration-timing failed"; status=1; }; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -554,7 +554,9 @@ later registers, at 500.5 ps::
 
 Because clock-report and flat-timing failed, make did not build latency-table and
 partition-budgets, which depend on them, nor integration-timing, which the sign-off target now
-orders after clock-report. The sequential loop of T14 would have run them regardless.
+orders after clock-report. The sequential loop of T14 would have run them regardless. The
+sign-off target now runs integration-timing in a make of its own after the other checks, so that
+a failed check no longer stops it (commit after T16, not run in a whole ``make signoff``).
 ``make integration-timing`` was then run by hand in the same clone on T16's build folder: PASS in
 both modes at SS and FF, worst setup +139.9 ps (``odu0_block_count``, func, SS), worst hold
 +23.7 ps (``scan_in``, FF), and the latency moved by 100 ps either way fails, as it must.
