@@ -166,7 +166,8 @@ vole_fxm-overview: runs/vole_fxm_overview.png
 # rewrites the wires of the database that it reads.
 .PHONY: vole_fxm-eco
 vole_fxm-eco: $(VOLE_DIR)/route/eco.odb
-$(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VOLE_FLOW)/fill.tcl flow/common/extract.tcl
+$(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VOLE_FLOW)/eco_finish.tcl \
+    $(VOLE_FLOW)/fill.tcl flow/common/extract.tcl
 	$(VOLE_ENV) INPUT=$< OUTPUT_DIR=$(@D)/eco_before $(VOLE_OPENROAD) -log $(@D)/eco_extract.log flow/common/extract.tcl
 	$(VOLE_ENV) INPUT=$< SPEF_DIR=$(@D)/eco_before ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) \
 	  -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
@@ -181,7 +182,7 @@ VOLE_ECO_INCREMENTAL := $(VOLE_DIR)/route/eco_incremental
 VOLE_ECO_TRIES := 4
 vole_fxm-eco-incremental: $(VOLE_ECO_INCREMENTAL)/eco.odb
 $(VOLE_ECO_INCREMENTAL)/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VOLE_FLOW)/eco_route.tcl \
-    $(VOLE_FLOW)/fill.tcl flow/common/extract.tcl
+    $(VOLE_FLOW)/eco_finish.tcl $(VOLE_FLOW)/fill.tcl flow/common/extract.tcl
 	mkdir -p $(@D)
 	$(VOLE_ENV) INPUT=$< OUTPUT_DIR=$(@D)/eco_before $(VOLE_OPENROAD) -log $(@D)/eco_extract.log flow/common/extract.tcl
 	$(VOLE_ENV) INPUT=$< SPEF_DIR=$(@D)/eco_before ECO_ROUTE=incremental REPORT_DIR=$(@D) $(VOLE_OPENROAD) \

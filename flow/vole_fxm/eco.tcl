@@ -18,14 +18,11 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_DIR)/${design}_$corner.spef
 }
-proc report_eco { label } {
-  puts "$label the ECO"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_check_types -max_slew -max_capacitance -violators -digits 1
-  report_clock_arrivals
-}
-report_eco before
+puts "before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+report_clock_arrivals
 
 # CELLS BEFORE THE REPAIR
 # A cell's signature is its place, master and orientation.
@@ -104,28 +101,21 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED CELLS
-set changed_cells 0
+set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $placed $name] || [dict get $placed $name] ne [cell_signature $inst] } {
-    incr changed_cells
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-puts "ECO changed $changed_cells cells"
+puts "ECO changed [llength $boxes] cells"
 
 # INCREMENTAL ROUTE
 # Only the nets that the repair changed lose their wires, and the route runs in a session of
 # its own (flow/vole_fxm/eco_route.tcl), so that a stop on a pin without an access point can
 # start again from this database with that pin's net taken out too.
 if { $eco_route eq "incremental" } {
-  set boxes {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $placed $name] || [dict get $placed $name] ne [cell_signature $inst] } {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
   set reroute [dict create]
   foreach net [$block getNets] {
     if { [$net getSigType] in {POWER GROUND} } {
@@ -229,18 +219,4 @@ foreach net [$block getNets] {
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1
 
-# FILL
-source flow/vole_fxm/fill.tcl
-check_antennas -report_file $report_dir/antenna_eco.rpt
-
-# The database is written before the extraction below, which drops the router's patches
-write_db $report_dir/eco.odb
-
-# TIMING AFTER THE ECO
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report_dir/eco_after.spef
-foreach corner $corners {
-  read_spef -corner $corner $report_dir/eco_after.spef
-}
-report_eco after
+source flow/vole_fxm/eco_finish.tcl
