@@ -22,8 +22,9 @@ stand in `signoff/pending`. The last clean run in which every check passed is P1
 commit e8825fc, whose top flow had no partition pin buffers and repaired hold with a 5 ps
 margin ("Clean run T16 and the incremental route in sessions of its own (E10)" in
 `runs/closure.rst`). Commits after fc23668 add the incremental ECO target, which the flow does
-not use, run integration-timing after the other project checks whatever they give, and change
-text; the ECO stage's default path runs the same commands as in T16.
+not use, run integration-timing after the other project checks whatever they give, move the
+ECO's closing steps into a file shared with that target, and change text; the ECO stage's
+default path runs the same commands as in T16.
 `runs/runs.rst` lists every run, and `runs/history.rst` the figures of the earlier runs.
 
 ## Targets and results
