@@ -124,6 +124,14 @@ clock-report: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl ha
 	done; \
 	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_latency_$(corner).txt) > $(FLAT)/clock_latency.txt || status=1; \
 	exit $$status
+	mkdir -p $(FLAT)/ideal
+	status=0; for corner in $(FLAT_CORNERS); do \
+	  rm -f $(FLAT)/ideal/clock_$$corner.rpt $(FLAT)/ideal/clock_figures_$$corner.tsv; \
+	  env $(FLAT_ENV) $(FLAT_SPEF) $(CLOCK_LIMITS) PORT_CLOCKS="$(PORT_CLOCKS)" MODE=func CORNER=$$corner \
+	    IDEAL_CLOCK_PINS=1 REPORT_DIR=$(FLAT)/ideal sta -no_splash -exit scripts/clock_report.tcl \
+	    > $(FLAT)/ideal/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep '^mean' $(FLAT)/ideal/clock_figures_$$corner.tsv || status=1; \
+	done; exit $$status
 
 # Both tables are committed. RUN names the run whose final databases the build folder holds.
 # Each generator must then refuse a copy of its input with one figure taken out.
@@ -171,7 +179,7 @@ partition-budgets: flat-timing scripts/latency_table.py constraints/fxm_part.sdc
 # SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv after a change that moves them;
 # the record check compares a run without it against the committed file.
 SIGNOFF_CHECKS := flat-timing clock-report scan-shift power-ratio xprop handoff latency-table \
-  partition-budgets hold-buffers
+  partition-budgets hold-buffers vt-share
 CHECK_JOBS ?= 3
 
 signoff: fxm_part-views fxm_part-report fxm_part-picture
@@ -210,6 +218,9 @@ handoff: scripts/handoff.py scripts/handoff_views.tcl
 	set -o pipefail; ! python3 scripts/handoff.py --check-sdc tests/integration/inner_pin.sdc \
 	  | tee $(HANDOFF_WORK)/inner_pin.log
 	grep -q 'names objects inside the block' $(HANDOFF_WORK)/inner_pin.log
+	set -o pipefail; ! python3 scripts/handoff.py --check-sdc tests/integration/driving_cell.sdc \
+	  | tee $(HANDOFF_WORK)/driving_cell.log
+	grep -q 'sets a driving cell' $(HANDOFF_WORK)/driving_cell.log
 	set -o pipefail; ! python3 scripts/handoff.py --build $(HANDOFF_WORK)/no_views --out $(HANDOFF_WORK)/no_views/handoff \
 	  --run "$(RUN)" | tail -n 1 | tee $(HANDOFF_WORK)/no_views.log
 	grep -q 'hand-off inputs are missing' $(HANDOFF_WORK)/no_views.log
@@ -220,7 +231,7 @@ handoff: scripts/handoff.py scripts/handoff_views.tcl
 # specification's budgets. Each mode runs at SS and FF, one session each, against a flat session
 # of the same mode and corner. The stated latency moved by 100 ps either way must fail.
 INTEGRATION ?= $(BUILD)/integration
-INTEGRATION_LATENCY ?= $(BUILD)/flat/clock_figures_$$corner.tsv
+INTEGRATION_LATENCY ?= $(BUILD)/flat/ideal/clock_figures_$$corner.tsv
 INTEGRATION_FLAT = FLOW_PLATFORM=flow/common/platform.tcl DESIGN=vole_fxm SDC=constraints/vole_fxm.sdc \
   SRAMS="fakeram7_256x34 fakeram_256x64" NETLISTS="$(BUILD)/vole_fxm/final/final.v $(BUILD)/fxm_part/final/final.v" \
   SPEF=$(BUILD)/vole_fxm/views/vole_fxm_$$corner.spef PARTITION_SPEF=$(BUILD)/fxm_part/views/fxm_part_$$corner.spef \
@@ -280,7 +291,7 @@ mutant-proofs:
 # Every hold buffer of both final databases is classified by the path that it serves, and the
 # top's data nets over 200 ps at SS are listed. A clock pin behind a planted hold buffer must
 # fail the classification.
-.PHONY: hold-buffers
+.PHONY: hold-buffers vt-share
 HOLD_BUFFERS := $(BUILD)/hold_buffers
 HOLD_PART = LEVEL_CONFIG=flow/fxm_part/config.tcl MACROS=fakeram7_256x34 INPUT=$(FXM_PART_FINAL)/final.odb \
   SPEF=$(FXM_PART_VIEWS)/fxm_part_fast.spef SDC_FILE=constraints/fxm_part.sdc MODE=func HOLD_PREFIX=hold
@@ -302,3 +313,23 @@ hold-buffers: scripts/hold_buffers.tcl scripts/long_nets.tcl
 	! env $(HOLD_PART) HOLD_MARGINS="0" PLANT_CLOCK_BUFFER=1 REPORT_DIR=$(HOLD_BUFFERS)/planted \
 	  $(OPENROAD_TCL) -threads 1 scripts/hold_buffers.tcl > $(HOLD_BUFFERS)/planted.log 2>&1
 	grep -q 'FAIL unclassified hold999999' $(HOLD_BUFFERS)/planted.log
+
+# THRESHOLD VOLTAGE SHARE
+# The requirements' limit on SLVT cells, for each level's final database. The planted case
+# moves every RVT cell of the partition to SLVT in its own session and must fail.
+VT_SHARE := $(BUILD)/vt_share
+SLVT_LIMIT := 35
+
+vt-share: $(FXM_PART_FINAL)/final.odb $(VOLE_FINAL)/final.odb scripts/vt_share.tcl
+	mkdir -p $(VT_SHARE)
+	status=0; \
+	env LEVEL=fxm_part INPUT=$(FXM_PART_FINAL)/final.odb SLVT_LIMIT=$(SLVT_LIMIT) REPORT=$(VT_SHARE)/fxm_part.rpt \
+	  $(OPENROAD_TCL) -threads 1 scripts/vt_share.tcl > $(VT_SHARE)/fxm_part.log 2>&1 || status=1; \
+	env LEVEL=vole_fxm INPUT=$(VOLE_FINAL)/final.odb SLVT_LIMIT=$(SLVT_LIMIT) REPORT=$(VT_SHARE)/vole_fxm.rpt \
+	  $(OPENROAD_TCL) -threads 1 scripts/vt_share.tcl > $(VT_SHARE)/vole_fxm.log 2>&1 || status=1; \
+	tail -n 1 $(VT_SHARE)/fxm_part.rpt $(VT_SHARE)/vole_fxm.rpt || status=1; \
+	exit $$status
+	! env LEVEL=fxm_part INPUT=$(FXM_PART_FINAL)/final.odb SLVT_LIMIT=$(SLVT_LIMIT) PLANT_SLVT=1 \
+	  REPORT=$(VT_SHARE)/planted/fxm_part.rpt $(OPENROAD_TCL) -threads 1 scripts/vt_share.tcl \
+	  > $(VT_SHARE)/planted.log 2>&1
+	grep -q '^FAIL SLVT share' $(VT_SHARE)/planted/fxm_part.rpt

@@ -1,4 +1,9 @@
 set ::load_only 1
+# IDEAL_CLOCK_PINS=1 reads the SDC without its driving cell, as the hand-off views are written,
+# for the port-register latency that is stated to the chip team.
+if { [info exists ::env(IDEAL_CLOCK_PINS)] && $::env(IDEAL_CLOCK_PINS) } {
+  set ::abstract_view 1
+}
 source [file dirname [info script]]/flat_timing.tcl
 
 set clock_name $::env(CLOCK)
@@ -53,7 +58,8 @@ proc spread_of { values } {
 # SINKS
 # Every edge-triggered register clock pin of the clock and every SRAM clock pin, at both levels.
 # The clock has no source latency, so arrivals are latencies from its pin. The driving cell that
-# the SDC puts on the pin counts in the first stage of the tree, as at sign-off.
+# the SDC puts on the pin counts in the first stage of the tree, as at sign-off, unless
+# IDEAL_CLOCK_PINS is set.
 set sinks {}
 foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
   lappend sinks $pin flop

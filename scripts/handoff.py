@@ -29,6 +29,8 @@ DELAY = re.compile(
     r" -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(\S+)\}\]$"
 )
 INNER_NAMES = re.compile(r"get_pins|get_nets|get_cells|-reference_pin")
+# Views and hand-off constraints take no driving cell, which a timing model counts into every arc.
+DRIVING_CELL = re.compile(r"^\s*(set_driving_cell|set_drive)\b")
 
 
 def fail(message):
@@ -146,6 +148,9 @@ def check_sdc(path):
              if INNER_NAMES.search(line) and not line.lstrip().startswith("#")]
     if found:
         fail(f"{path} names objects inside the block: {found[0]}")
+    driven = [line for line in Path(path).read_text().splitlines() if DRIVING_CELL.search(line)]
+    if driven:
+        fail(f"{path} sets a driving cell: {driven[0]}")
 
 
 def compare_slacks(written_path, replay_path):
@@ -179,12 +184,13 @@ def main():
     parser.add_argument("--part-views", type=Path)
     parser.add_argument("--run", default="")
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--check-sdc", type=Path, help="only check that an SDC names no object inside the block")
+    parser.add_argument("--check-sdc", type=Path,
+                        help="only check that an SDC names no object inside the block and sets no driving cell")
     args = parser.parse_args()
 
     if args.check_sdc:
         check_sdc(args.check_sdc)
-        print(f"{args.check_sdc}: ports, clocks and library cells only")
+        print(f"{args.check_sdc}: ports, clocks and library cells only, no driving cell")
         return
     if not args.run:
         fail("name the run (RUN=...), which the manifest records")
@@ -197,7 +203,8 @@ def main():
     inputs = {}
     for level in LEVELS:
         inputs[level] = level_views(args.build, level)
-        needed = [source for _, _, source, _ in inputs[level]] + [args.build / level / "final" / "final.odb"]
+        needed = [source for _, _, source, _ in inputs[level]] + [args.build / level / "final" / "final.odb",
+                                                                   args.build / level / "views" / f"{level}.sdc"]
         missing += [str(path) for path in needed if not path.is_file() or path.stat().st_size == 0]
     missing += [str(part_views / f"fxm_part_{corner}.lib") for corner in CORNERS
                 if not (part_views / f"fxm_part_{corner}.lib").is_file()]
@@ -206,6 +213,12 @@ def main():
     if missing:
         fail(f"{len(missing)} hand-off inputs are missing")
     commit, dirty = git_state()
+
+    # VIEW SESSIONS
+    # Each level's views write its SDC from the session of the slow Liberty model, the other
+    # corners' sessions running the same script.
+    for level in LEVELS:
+        check_sdc(args.build / level / "views" / f"{level}.sdc")
 
     # CONSTRAINTS PER LEVEL, MODE AND CORNER
     # Each session reads the level's SDC on the final database and its SPEF, writes it out, and

@@ -62,9 +62,12 @@ if { [llength $gate_enables] } {
 # CONSTRAINTS ON EXTRACTED PARASITICS
 # The SDC is read after the SPEF, as at sign-off, so that the mean clock arrival and the
 # register nearest it are those of the routed layout.
+# The ports take no driving cell, as in the Liberty models, so the hand-off SDC and the
+# arrivals below count from an ideal edge at each clock pin.
 read_spef $::env(SPEF)
 set ::MODE $mode
 set ::clock_tree_built 1
+set ::abstract_view 1
 read_sdc $::env(SDC_FILE)
 
 set unclocked 0
