@@ -135,7 +135,9 @@ class OverheadLock:
         self.misses = 0
 
     def receive(self, block, spacing_register):
-        """Returns (flag, overhead word or None, lock lost)."""
+        """Returns (flag, overhead word or None, lock lost). A hunt that a
+        block-0 position starts takes spacing_register, the OH_SPACING of the
+        cycle before the position's."""
         if self.state == HUNT:
             if is_marker(block):
                 self.state = PRESYNC
@@ -175,6 +177,8 @@ class OverheadLock:
 
         if self.state != SYNC:
             return FLAG_PAYLOAD, None, False
+        if self.number == 0 and not marker:
+            return FLAG_MARKER, None, False
         word = ((block >> 2) & ((1 << 64) - 1)) | (self.number << 64) | (self.frame << 67)
         flag = FLAG_MARKER if self.number == 0 else FLAG_OVERHEAD
         return flag, word, False
@@ -270,6 +274,7 @@ class FxmPart:
 
     def reset_data_path(self):
         self.lock = OverheadLock(self.oh_spacing)
+        self.spacing_before = self.oh_spacing
 
         # buffer
         self.write_pointer = 0
@@ -462,7 +467,7 @@ class FxmPart:
             if self.dropping and fill_before <= FILL_CENTRE:
                 self.dropping = False
             for block in lanes:
-                flag, word, lost = self.lock.receive(block, self.oh_spacing)
+                flag, word, lost = self.lock.receive(block, self.spacing_before)
                 if word is not None:
                     oh_word = word
                 if lost:
@@ -474,6 +479,7 @@ class FxmPart:
                     self.dropping = True
                     continue
                 accepted.append((block, flag))
+        self.spacing_before = self.oh_spacing
 
         # frame grid, three cycles ahead of the decisions
         grid = GridCycle(start=self.grid_start,

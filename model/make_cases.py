@@ -28,8 +28,11 @@ class InstanceStream:
         self.spacing = spacing
         self.index = start
         self.corrupt = set()
+        self.replaced = {}
 
     def block(self, index):
+        if index in self.replaced:
+            return self.replaced[index]
         if index % self.spacing == 0:
             number = (index // self.spacing) % 8
             frame = (index // (8 * self.spacing)) % 32
@@ -224,10 +227,63 @@ def case_restart(seed):
     return case
 
 
+def marker_lookalike(instance):
+    """A data block whose type, O code and instance fields read as a marker."""
+    return (make_marker(instance, 0) & ~0x3) | 0x2
+
+
+LOCK_SETTINGS = [
+    (CSR_OH_SPACING, 8),
+    (CSR_FRAME_CYCLES, 64),
+    (CSR_OH_CYCLES, 0),
+    (CSR_NOMINAL_COUNT, 128),
+    (CSR_GAIN, 0),
+]
+
+
+def case_lock(seed):
+    case = Case('part_lock', 1400, seed)
+    case.reset(0, 16)
+    case.aligned(16, 1400)
+    row = setup(case, 24, LOCK_SETTINGS)
+    case.request(row, CSR_CTRL, 1)
+
+    # Two blocks a cycle from row 80, so an even block is in lane 0.
+    stream = InstanceStream(instance=1, spacing=8)
+    stream.replaced[64 * 5] = marker_lookalike(3)
+    stream.replaced[64 * 10] = marker_lookalike(1)
+    stream.corrupt.add(64 * 11)
+    stream.replaced[64 * 12] = marker_lookalike(2)
+    stream.corrupt.update({64 * 21, 64 * 22, 64 * 23, 64 * 25})
+    blocks = [stream.block(index) for index in range(64 * 12 + 1)]
+
+    # SYNC falls to HUNT in lane 0 with a marker in lane 1.
+    blocks += [stream.block(index) for index in range(64 * 13, 64 * 13 + 64 * 10 + 41)]
+
+    # After a loss in lane 1, a slip of one block puts the hunt's marker in lane 0, and PRESYNC
+    # falls to HUNT in lane 0 with a marker in lane 1.
+    blocks += [stream.block(index) for index in range(64 * 23 + 42, 64 * 25 + 1)]
+    blocks += [stream.block(index) for index in range(64 * 26, 64 * 36 + 1)]
+    for offset in range(0, len(blocks), 2):
+        entry = case.rows[80 + offset // 2]
+        entry.in_block = blocks[offset] | (blocks[offset + 1] << 66)
+        entry.in_valid = 3
+
+    # OH_SPACING writes that take effect in the cycle of a fall wait for the next hunt.
+    case.request(462, CSR_OH_SPACING, 16)
+    case.request(600, CSR_OH_SPACING, 8)
+    case.request(700, CSR_STATUS)
+    case.request(782, CSR_OH_SPACING, 16)
+    case.request(800, CSR_OH_SPACING, 8)
+    case.request(1300, CSR_ALARM)
+    return case
+
+
 CASES = {
     'part_steady': (case_steady, 11),
     'part_buffer': (case_buffer, 12),
     'part_restart': (case_restart, 13),
+    'part_lock': (case_lock, 14),
 }
 
 

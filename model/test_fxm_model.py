@@ -4,12 +4,12 @@ import unittest
 
 from fxm_model import (ALARM_LOCK_LOST, ALARM_OVERFLOW, ALARM_UNDERFLOW, BLOCK_MASK,
                        CSR_CTRL, CSR_FRAME_CYCLES, CSR_GAIN, CSR_NOMINAL_COUNT, CSR_OH_CYCLES,
-                       CSR_OH_SPACING, FLAG_MARKER, FLAG_OVERHEAD, FLAG_REPLACEMENT, HUNT,
-                       PAD_MASK_DEFAULT, PAD_PATTERN_DEFAULT, PRESYNC, REPLACEMENT, SYNC,
+                       CSR_OH_SPACING, FLAG_MARKER, FLAG_OVERHEAD, FLAG_PAYLOAD, FLAG_REPLACEMENT,
+                       HUNT, PAD_MASK_DEFAULT, PAD_PATTERN_DEFAULT, PRESYNC, REPLACEMENT, SYNC,
                        Alignment, Deinterleaver, FxmPart, FxmTop, OverheadLock, OverheadStore,
                        PartInputs, compact, frame_count, is_pad, justify_step,
                        is_marker, justify_step_parallel, make_marker)
-from make_cases import InstanceStream, rate_pattern
+from make_cases import InstanceStream, marker_lookalike, rate_pattern
 
 
 # PARTITION DRIVER
@@ -253,6 +253,38 @@ class LockTest(unittest.TestCase):
         lost = [lost for _, _, lost in self.feed(part_lock, stream, 64 * 4)]
         self.assertEqual(lost.count(True), 1)
         self.assertEqual(part_lock.state, HUNT)
+
+    def test_non_marker_at_block_zero_not_sent(self):
+        lock = OverheadLock(8)
+        stream = InstanceStream(0, 8)
+        self.feed(lock, stream, 64 * 2)
+        self.assertEqual(lock.state, SYNC)
+        for frame in range(3):
+            stream.replaced[64 * (2 + frame)] = marker_lookalike(frame)
+        results = self.feed(lock, stream, 64 * 3)
+        self.assertEqual(results[0][:2], (FLAG_MARKER, None))
+        self.assertEqual(results[64][:2], (FLAG_MARKER, None))
+        self.assertEqual(results[128], (FLAG_PAYLOAD, None, True))
+        self.assertTrue(all(word is None or (word >> 64) & 0x7 != 0 for _, word, _ in results))
+        self.assertEqual(lock.state, HUNT)
+
+    def test_marker_behind_a_fall_starts_the_count(self):
+        for state, missed, lost in ((SYNC, [64 * 3, 64 * 4, 64 * 5], True), (PRESYNC, [64], False)):
+            lock = OverheadLock(8)
+            stream = InstanceStream(0, 8)
+            stream.corrupt.update(missed)
+            self.feed(lock, stream, missed[-1])
+            self.assertEqual(lock.state, state)
+            self.assertEqual(self.feed(lock, stream, 1)[0][2], lost)
+            self.assertEqual(lock.state, HUNT)
+            stream.index = missed[-1] + 64
+            self.feed(lock, stream, 1)
+            self.assertEqual(lock.state, PRESYNC)
+            flags = [flag for flag, _, _ in self.feed(lock, stream, 128)]
+            self.assertEqual(lock.state, SYNC)
+            self.assertEqual(flags[63], FLAG_MARKER)
+            self.assertEqual(flags[71:120:8], [FLAG_OVERHEAD] * 7)
+            self.assertEqual(flags[127], FLAG_MARKER)
 
     def test_lock_lost_alarm_in_partition(self):
         bench = PartBench(SHORT + [(CSR_CTRL, 1)])

@@ -93,11 +93,13 @@ module fxm_oh_lock
   logic [63:0] position_payload;
   logic [14:0] distance_step;
   logic [14:0] distance_reload;
+  logic        marker_behind;
 
   // The register is followed until a hunt starts and then held, so a write during the hunt
-  // waits for the next one.
+  // waits for the next one. Nor is it followed in a cycle with a block-0 position, so the hunt
+  // that such a position starts takes one value whether its marker comes in that cycle or later.
   always_ff @(posedge clk) begin
-    if (reset || restart_q || state != HUNT) begin
+    if (reset || restart_q || (state != HUNT && !at_frame)) begin
       hunt_less_one <= spacing_limited - 15'd1;
       hunt_less_two <= spacing_limited - 15'd2;
     end
@@ -115,6 +117,9 @@ module fxm_oh_lock
   // An overhead block on lane 0 with a second block behind it leaves one block less to count.
   assign distance_reload = (position[0] && valid_q[1]) ? work_less_two : work_less_one;
 
+  // A missed lane-0 block-0 position leaves the lane-1 block behind it to a hunt.
+  assign marker_behind = position[0] && oh_block == 3'd0 && !marker[0] && marker[1];
+
   // LOCK STATE MACHINE
   logic [1:0]  state_next;
   logic [14:0] distance_next;
@@ -122,6 +127,7 @@ module fxm_oh_lock
   logic [4:0]  oh_frame_next;
   logic        last_omf_next;
   logic [1:0]  miss_next;
+  logic        start;          // a marker starts the count
   logic        load_spacing;
   logic        lost;
   logic        in_sync;       // the lock is in SYNC once this cycle's overhead block is counted
@@ -136,6 +142,7 @@ module fxm_oh_lock
     oh_frame_next = oh_frame;
     last_omf_next = last_omf;
     miss_next = miss_count;
+    start = 1'b0;
     load_spacing = 1'b0;
     lost = 1'b0;
     in_sync = 1'b0;
@@ -151,6 +158,7 @@ module fxm_oh_lock
           state_next = position_marker ? SYNC : HUNT;
           in_sync = position_marker;
         end
+        start = marker_behind;
       end
       SYNC: begin
         in_sync = 1'b1;
@@ -168,19 +176,23 @@ module fxm_oh_lock
             in_sync = 1'b0;
           end
         end
+        start = marker_behind && miss_count == 2'd2;
       end
       default: begin
-        if (|marker) begin
-          state_next = PRESYNC;
-          distance_next = (marker[0] && valid_q[1]) ? hunt_less_two : hunt_less_one;
-          oh_block_next = 3'd1;
-          oh_frame_next = 5'd0;
-          last_omf_next = marker[0] ? omf[0] : omf[1];
-          miss_next = 2'd0;
-          load_spacing = 1'b1;
-        end
+        start = |marker;
       end
     endcase
+
+    // COUNT START
+    if (start) begin
+      state_next = PRESYNC;
+      distance_next = (marker[0] && valid_q[1]) ? hunt_less_two : hunt_less_one;
+      oh_block_next = 3'd1;
+      oh_frame_next = 5'd0;
+      last_omf_next = marker[0] ? omf[0] : omf[1];
+      miss_next = 2'd0;
+      load_spacing = 1'b1;
+    end
   end
 
   // A restart discards the lock before this cycle's blocks are counted.
@@ -217,9 +229,11 @@ module fxm_oh_lock
 
   // BLOCK TAGS
   logic       send;
+  logic       link;           // sent on oh_, only markers at block 0
   logic [1:0] overhead_flag;
 
   assign send = at_overhead && in_sync && !restart_q;
+  assign link = send && (!at_frame || position_marker);
   assign overhead_flag = at_frame ? FLAG_MARKER : FLAG_OVERHEAD;
 
   always_ff @(posedge clk) begin
@@ -253,7 +267,7 @@ module fxm_oh_lock
     if (reset) begin
       oh_valid <= 1'b0;
     end else begin
-      oh_valid <= send;
+      oh_valid <= link;
     end
   end
 

@@ -2,7 +2,7 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "${1:-${BUILD:-$root/build/model_check}}")
-cases=${CASES:-"part_steady part_buffer part_restart"}
+cases=${CASES:-"part_steady part_buffer part_restart part_lock"}
 cd "$root"
 mkdir -p "$build"
 
