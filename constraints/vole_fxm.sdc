@@ -119,6 +119,10 @@ set_input_delay {*}$reg_outside -max 0 [get_ports reg_rst_n]
 set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
 # The pin-to-synchronizer wire keeps a one-cycle bound that clock latency does not move.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# reg_ack falls straight from the reg_rst_n pin, ahead of the synchronizer. That path takes the
+# one reg_clk cycle of an ordinary reg_clk path, less the output budget, and not the reset
+# wire's bound above, which the output budget alone exceeds.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 # The reset pins have no hold relation to any clock edge.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
