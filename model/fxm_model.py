@@ -601,6 +601,8 @@ class Alignment:
     def restart(self):
         self.confirmed = [False] * 4
         self.history = [[] for _ in range(4)]
+        self.serials = [[] for _ in range(4)]
+        self.serial = 0
 
     def offset(self, partition, instance):
         expected = self.expect[partition]
@@ -609,13 +611,21 @@ class Alignment:
         return (instance - expected) % 4
 
     def common_offset(self):
-        for history in self.history:
+        """A candidate's last two reports share an offset d other than 0. Of the partitions that
+        have reported since the earlier of the two, at most one may have its last report
+        elsewhere, and then at least two must be at d."""
+        for candidate, history in enumerate(self.history):
             if len(history) < 2 or history[-1] != history[-2]:
                 continue
             offset = history[-1]
             if offset is None or offset == 0:
                 continue
-            if all(not other or other[-1] == offset for other in self.history):
+            since = self.serials[candidate][-2]
+            counted = [other for other in range(4)
+                       if self.serials[other] and self.serials[other][-1] >= since]
+            at_offset = sum(1 for other in counted if self.history[other][-1] == offset)
+            elsewhere = len(counted) - at_offset
+            if elsewhere == 0 or (elsewhere == 1 and at_offset >= 2):
                 return offset
         return None
 
@@ -623,6 +633,8 @@ class Alignment:
         """Returns True when the report rotates and restarts the stream."""
         offset = self.offset(partition, instance)
         self.history[partition] = (self.history[partition] + [offset])[-2:]
+        self.serials[partition] = (self.serials[partition] + [self.serial])[-2:]
+        self.serial += 1
         if instance == self.expect[partition]:
             self.confirmed[partition] = True
             return False

@@ -391,16 +391,67 @@ class AlignmentTest(unittest.TestCase):
         self.assertEqual(alignment.rotation, 0)
         self.assertEqual(alignment.alarm, 0x3)
 
-    def test_disagreeing_partition_blocks_rotation(self):
+    def frame(self, alignment, numbers):
+        """One marker of every instance in partition order, up to a rotation."""
+        for partition, number in enumerate(numbers):
+            if number is not None and alignment.report(partition, number):
+                return True
+        return False
+
+    def test_one_partition_elsewhere_of_four_rotates(self):
+        # Instances numbered 0, 1, 2, 0x83 and 0, 1, 3, 3, every partition one instance ahead
+        for numbers, faulty in (([0, 1, 2, 0x83], 3), ([0, 1, 3, 3], 2)):
+            alignment = Alignment()
+            ahead = numbers[1:] + numbers[:1]
+            self.assertFalse(self.frame(alignment, ahead))
+            self.assertTrue(self.frame(alignment, ahead))
+            self.assertEqual(alignment.rotation, 1)
+            for _ in range(8):
+                self.assertFalse(self.frame(alignment, numbers))
+            confirmed = [partition != faulty for partition in range(4)]
+            self.assertEqual(alignment.confirmed, confirmed)
+            self.assertEqual(alignment.alarm & (1 << faulty), 1 << faulty)
+            self.assertEqual(alignment.rotation, 1)
+
+    def test_two_against_two_does_not_rotate(self):
         alignment = Alignment()
-        alignment.report(1, 1)
+        for _ in range(4):
+            self.assertFalse(self.frame(alignment, [1, 2, 0, 1]))
+        self.assertEqual(alignment.rotation, 0)
+        self.assertEqual(alignment.alarm, 0xF)
+
+    def test_one_against_one_does_not_rotate(self):
+        alignment = Alignment()
+        for _ in range(4):
+            self.assertFalse(self.frame(alignment, [1, 3, None, None]))
+        self.assertEqual(alignment.rotation, 0)
+
+    def test_two_of_two_rotate(self):
+        alignment = Alignment()
+        self.assertFalse(self.frame(alignment, [2, 3, None, None]))
+        self.assertTrue(self.frame(alignment, [2, 3, None, None]))
+        self.assertEqual(alignment.rotation, 2)
+
+    def test_silent_partition_stops_counting(self):
+        alignment = Alignment()
+        for _ in range(2):
+            self.frame(alignment, [0, 1, 2, 3])
+        self.assertEqual(alignment.confirmed, [True] * 4)
+        # Partition 3 falls silent, then a slip of one reaches the other three.
+        self.assertFalse(self.frame(alignment, [1, 2, 3, None]))
+        self.assertTrue(self.frame(alignment, [1, 2, 3, None]))
+        self.assertEqual(alignment.rotation, 1)
+
+    def test_silent_partition_counts_within_the_frame(self):
+        alignment = Alignment()
         alignment.report(0, 1)
+        alignment.report(1, 1)
         self.assertFalse(alignment.report(0, 1))
         self.assertEqual(alignment.rotation, 0)
         self.assertTrue(alignment.confirmed[1])
-        alignment.report(3, 2)
-        alignment.report(3, 2)
-        self.assertEqual(alignment.rotation, 0)
+        # Once partition 0 has reported twice more without it, partition 1 no longer counts.
+        self.assertTrue(alignment.report(0, 1))
+        self.assertEqual(alignment.rotation, 1)
 
     def test_other_group_gives_no_offset(self):
         alignment = Alignment()

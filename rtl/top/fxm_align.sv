@@ -59,6 +59,7 @@ module fxm_align (
   logic [2:0] blank_count;
   logic       rotate;
   logic [1:0] rotate_offset;
+  logic [3:0] taken;
 
   logic [3:0]      seen;
   logic [3:0]      seen_twice;
@@ -68,8 +69,11 @@ module fxm_align (
   logic [3:0][1:0] previous_offset;
   logic [3:0]      fresh;
   logic [3:0]      fresh_mismatch;
+  logic [3:0][3:0] since_last;      // partitions reported since partition i's last report
+  logic [3:0][3:0] since_previous;  // the same since its report before that
 
   assign clear = rotate | session_start;
+  assign taken = report & {4{blank_count == 3'd0}};
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -81,24 +85,31 @@ module fxm_align (
       previous_offset <= '0;
       fresh          <= '0;
       fresh_mismatch <= '0;
+      since_last     <= '0;
+      since_previous <= '0;
       aligned        <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         fresh[i]          <= 1'b0;
         fresh_mismatch[i] <= 1'b0;
-        if (report[i] && blank_count == 3'd0) begin
+        if (taken[i]) begin
           seen[i]            <= 1'b1;
           seen_twice[i]      <= seen[i];
           previous_known[i]  <= last_known[i];
           previous_offset[i] <= last_offset[i];
           last_known[i]      <= report_offset_known[i];
           last_offset[i]     <= report_offset[i];
+          since_last[i]      <= taken;
+          since_previous[i]  <= since_last[i] | taken;
           fresh[i]           <= 1'b1;
           if (report_offset_known[i] && report_offset[i] == 2'd0) begin
             aligned[i] <= 1'b1;
           end else begin
             fresh_mismatch[i] <= 1'b1;
           end
+        end else begin
+          since_last[i]     <= since_last[i] | taken;
+          since_previous[i] <= since_previous[i] | taken;
         end
       end
     end
@@ -116,28 +127,42 @@ module fxm_align (
   end
 
   // ROTATION DECISION
-  // A partition is a candidate when its last two reports share a non-zero offset and
-  // every partition that has reported carries that same offset in its last report.
-  logic [3:0] candidate;
-  logic [3:0] agrees;
+  // Partition i is a candidate when its last two reports share an offset d other than 0. The
+  // partitions that have reported since the earlier of the two are counted, and the top rotates
+  // by d when at most one of them has its last report elsewhere, with at least two at d then.
+  logic [3:0]      candidate;
+  logic [3:0][3:0] at_offset;
+  logic [3:0][3:0] elsewhere;
+  logic [3:0]      one_elsewhere;
+  logic [3:0]      two_elsewhere;
+  logic [3:0]      two_at_offset;
+  logic [3:0]      rotates;
 
   always_comb begin
     rotate_offset = 2'd0;
     for (int i = 0; i < 4; i++) begin
-      agrees[i] = 1'b1;
+      candidate[i] = seen_twice[i] & last_known[i] & previous_known[i] & (last_offset[i] == previous_offset[i]) & (last_offset[i] != 2'd0);
       for (int j = 0; j < 4; j++) begin
-        if (seen[j] && !(last_known[j] && last_offset[j] == last_offset[i])) begin
-          agrees[i] = 1'b0;
+        at_offset[i][j] = since_previous[i][j] & last_known[j] & (last_offset[j] == last_offset[i]);
+        elsewhere[i][j] = since_previous[i][j] & !(last_known[j] & (last_offset[j] == last_offset[i]));
+      end
+      one_elsewhere[i] = |elsewhere[i];
+      two_elsewhere[i] = 1'b0;
+      two_at_offset[i] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        for (int k = j + 1; k < 4; k++) begin
+          two_elsewhere[i] = two_elsewhere[i] | (elsewhere[i][j] & elsewhere[i][k]);
+          two_at_offset[i] = two_at_offset[i] | (at_offset[i][j] & at_offset[i][k]);
         end
       end
-      candidate[i] = seen_twice[i] & last_known[i] & previous_known[i] & (last_offset[i] == previous_offset[i]) & (last_offset[i] != 2'd0) & agrees[i];
+      rotates[i] = candidate[i] & !two_elsewhere[i] & (!one_elsewhere[i] | two_at_offset[i]);
     end
     for (int i = 3; i >= 0; i--) begin
-      if (candidate[i]) begin
+      if (rotates[i]) begin
         rotate_offset = last_offset[i];
       end
     end
-    rotate = |candidate;
+    rotate = |rotates;
   end
 
   always_ff @(posedge clk) begin
