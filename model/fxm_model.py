@@ -44,6 +44,8 @@ GAIN_DEFAULT = 4
 # TOP REGISTERS
 ID_VALUE = 0x5646_4D01
 ALIGN_EXPECT_DEFAULT = 0x0302_0100
+# PHY cycles that the input still takes after the clear that leaves no instance provisioned
+INPUT_WINDOW_CYCLES = 4200 + 1
 
 
 def is_marker(block):
@@ -689,16 +691,28 @@ class FxmTop:
         self.alignment = Alignment()
         self.stores = [OverheadStore() for _ in range(4)]
         self.provisioned = 0
+        self.input_window = 0
         self.scratch = 0
 
+    def input_open(self):
+        return bool(self.provisioned) or self.input_window > 0
+
     def provision(self, mask):
-        if not self.provisioned and mask:
+        """The input opens with the first instance provisioned and closes a fixed window
+        after the last is cleared. Opening again clears the phase and the reports."""
+        mask &= 0xF
+        if mask and not self.input_open():
             self.deinterleaver.clear_phase()
-        self.provisioned = mask & 0xF
+            self.alignment.restart()
+        if self.provisioned and not mask:
+            self.input_window = INPUT_WINDOW_CYCLES
+        self.provisioned = mask
 
     def cycle(self, blocks, valids):
-        if not self.provisioned:
+        if not self.input_open():
             return [[] for _ in range(4)]
+        if not self.provisioned:
+            self.input_window -= 1
         self.deinterleaver.rotation = self.alignment.rotation
         kept = compact(blocks, valids, self.pad_pattern, self.pad_mask)
         return self.deinterleaver.distribute(kept)

@@ -482,6 +482,47 @@ class AlignmentTest(unittest.TestCase):
             self.assertEqual(top.alignment.rotation, start)
             self.assertEqual(top.alignment.alarm != 0, start != 0)
 
+    def test_input_window_after_last_clear(self):
+        top = FxmTop()
+        top.provision(0x1)
+        blocks = [(lane << 2) | 0x2 for lane in range(8)]
+        top.cycle(blocks, 0xFF)
+        top.provision(0x0)
+        for _ in range(4201):
+            self.assertEqual(sum(len(lane) for lane in top.cycle(blocks, 0xFF)), 8)
+        self.assertEqual(sum(len(lane) for lane in top.cycle(blocks, 0xFF)), 0)
+
+    def test_set_in_window_keeps_phase(self):
+        top = FxmTop()
+        top.provision(0x1)
+        blocks = [(lane << 2) | 0x2 for lane in range(3)]
+        top.cycle(blocks, 0x7)
+        top.alignment.report(1, 2)
+        top.provision(0x0)
+        top.cycle(blocks, 0x7)
+        top.provision(0x2)
+        self.assertEqual(top.deinterleaver.phase, 2)
+        self.assertEqual(len(top.alignment.history[1]), 1)
+
+    def test_reopening_clears_phase_and_reports(self):
+        top = FxmTop()
+        top.provision(0x1)
+        top.cycle([(lane << 2) | 0x2 for lane in range(3)], 0x7)
+        top.alignment.report(0, 0)
+        top.alignment.report(2, 3)
+        top.alignment.report(2, 3)
+        self.assertEqual(top.alignment.rotation, 1)
+        top.alignment.report(1, 1)
+        top.provision(0x0)
+        while top.input_open():
+            top.cycle([0] * 8, 0)
+        top.provision(0x1)
+        self.assertEqual(top.deinterleaver.phase, 0)
+        self.assertEqual(top.alignment.confirmed, [False] * 4)
+        self.assertEqual(top.alignment.history, [[] for _ in range(4)])
+        self.assertEqual(top.alignment.rotation, 1)
+        self.assertEqual(top.alignment.restarts, 1)
+
     @staticmethod
     def interleaved(streams, start):
         index = start

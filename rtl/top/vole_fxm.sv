@@ -83,16 +83,34 @@ module vole_fxm (
   end
 
   // PIPELINE CLOCK GATE
-  // The gate stays open during reset and for the pipeline depth after the last
-  // instance is unprovisioned, so that every lane valid has returned to 0 before
-  // the gated registers stop.
+  // The gate stays open during reset and for the pipeline depth after the input closes, so
+  // that every lane valid has returned to 0 before the gated registers stop.
   localparam logic [2:0] DRAIN_CYCLES = 3'd6;
 
-  logic [3:0] provisioned;
-  logic       accept;
-  logic [2:0] drain_count;
-  logic       gate_open;
-  logic       pipeline_clk;
+  // After the clear that leaves no instance provisioned, acknowledged in cycle A, the input
+  // stays open through PHY cycle A + INPUT_WINDOW_CYCLES + 1. The last frame starts by cycle
+  // A + 8 and lasts at most 4095 cycles, and its lock takes blocks up to cycle Z + 1 = A + 4103.
+  // A block reaches the partition 6 cycles after the PHY pins (input register, pad strip, three
+  // compaction stages, deinterleave register), so PHY cycle A + 4097 is the last one needed and
+  // the window must be at least 4096. 4200 leaves about a hundred cycles of margin.
+  localparam logic [12:0] INPUT_WINDOW_CYCLES = 13'd4200;
+
+  logic [3:0]  provisioned;
+  logic        accept;
+  logic [12:0] input_window;
+  logic [2:0]  drain_count;
+  logic        gate_open;
+  logic        pipeline_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      input_window <= '0;
+    end else if (|provisioned) begin
+      input_window <= INPUT_WINDOW_CYCLES;
+    end else if (input_window != 13'd0) begin
+      input_window <= input_window - 13'd1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -100,7 +118,7 @@ module vole_fxm (
       drain_count <= '0;
       gate_open   <= 1'b1;
     end else begin
-      accept    <= core_ready & |provisioned;
+      accept    <= core_ready & (|provisioned | (input_window != 13'd0));
       gate_open <= accept | (drain_count != 3'd0);
       if (accept) begin
         drain_count <= DRAIN_CYCLES;
