@@ -3,6 +3,7 @@ module fxm_reg_bridge (
   // REGISTER PORT, REG_CLK
   input  logic              reg_clk,
   input  logic              reg_rst_n,
+  input  logic              reg_pin_rst_n,   // reg_rst_n pin, before its synchronizer
   input  logic              reg_req,
   input  logic              reg_write,
   input  logic [15:0]       reg_addr,
@@ -78,6 +79,7 @@ module fxm_reg_bridge (
   } port_state_t;
 
   port_state_t port_state;
+  logic        port_ack;
   logic [1:0]  confirm_count;
   logic        port_req;
   logic        port_write;
@@ -135,7 +137,7 @@ module fxm_reg_bridge (
     if (!reg_rst_n) begin
       port_state    <= PORT_IDLE;
       cross_request <= 1'b0;
-      reg_ack       <= 1'b0;
+      port_ack      <= 1'b0;
       confirm_count <= 2'd0;
     end else begin
       case (port_state)
@@ -160,7 +162,7 @@ module fxm_reg_bridge (
             port_state <= PORT_RETRY;
           end else if (confirm_count == 2'd2) begin
             port_state <= PORT_ACK;
-            reg_ack    <= 1'b1;
+            port_ack   <= 1'b1;
           end else begin
             confirm_count <= confirm_count + 2'd1;
           end
@@ -174,12 +176,16 @@ module fxm_reg_bridge (
         default: begin
           if (!port_req) begin
             port_state <= PORT_IDLE;
-            reg_ack    <= 1'b0;
+            port_ack   <= 1'b0;
           end
         end
       endcase
     end
   end
+
+  // The state machine sees reg_rst_n only through its synchronizer, two cycles late, so the
+  // pin itself holds reg_ack low from the assertion. port_ack is already low when the pin rises.
+  assign reg_ack = port_ack & reg_pin_rst_n;
 
   // Read data, stable on the core side while cross_ack is high
   always_ff @(posedge reg_clk) begin

@@ -296,6 +296,7 @@ module vole_fxm (
   fxm_reg_bridge u_reg_bridge (
     .reg_clk       (reg_clk),
     .reg_rst_n     (reg_reset_n),
+    .reg_pin_rst_n (reg_rst_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

@@ -3,6 +3,7 @@ module bridge_miter (
   input logic              core_clk,
   input logic              reg_clk,
   input logic              reg_rst_n,
+  input logic              reg_pin_rst_n,
   input logic              reg_req,
   input logic              reg_write,
   input logic [15:0]       reg_addr,
@@ -37,7 +38,7 @@ module bridge_miter (
   logic              store_follow [2];
 
   fxm_reg_bridge u_original (
-    .reg_clk, .reg_rst_n, .reg_req, .reg_write, .reg_addr, .reg_wdata,
+    .reg_clk, .reg_rst_n, .reg_pin_rst_n, .reg_req, .reg_write, .reg_addr, .reg_wdata,
     .reg_ack       (reg_ack[0]),
     .reg_rdata     (reg_rdata[0]),
     .clk           (core_clk),
@@ -61,7 +62,7 @@ module bridge_miter (
   );
 
   fxm_reg_bridge_mutant u_mutant (
-    .reg_clk, .reg_rst_n, .reg_req, .reg_write, .reg_addr, .reg_wdata,
+    .reg_clk, .reg_rst_n, .reg_pin_rst_n, .reg_req, .reg_write, .reg_addr, .reg_wdata,
     .reg_ack       (reg_ack[1]),
     .reg_rdata     (reg_rdata[1]),
     .clk           (core_clk),
@@ -172,6 +173,7 @@ module bridge_miter (
   // Copies in step apart from port_addr
   always_comb begin
     assert (u_original.port_state == u_mutant.port_state);
+    assert (u_original.port_ack == u_mutant.port_ack);
     assert (u_original.confirm_count == u_mutant.confirm_count);
     assert (u_original.port_req == u_mutant.port_req);
     assert (u_original.port_write == u_mutant.port_write);
@@ -199,7 +201,7 @@ module bridge_miter (
   // Handshake of the frozen copy
   always_comb begin
     assert (port_state <= PORT_ACK);
-    assert (reg_ack[0] == (port_state == PORT_ACK));
+    assert (u_original.port_ack == (port_state == PORT_ACK));
     assert (u_original.cross_request == (port_state == PORT_REQUEST));
     if (port_state == PORT_CONFIRM) begin
       assert (u_original.confirm_count <= 2'd2);
