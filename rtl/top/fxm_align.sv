@@ -130,33 +130,37 @@ module fxm_align (
   // Partition i is a candidate when its last two reports share an offset d other than 0. The
   // partitions that have reported since the earlier of the two are counted, and the top rotates
   // by d when at most one of them has its last report elsewhere, with at least two at d then.
-  logic [3:0]      candidate;
-  logic [3:0][3:0] at_offset;
-  logic [3:0][3:0] elsewhere;
-  logic [3:0]      one_elsewhere;
-  logic [3:0]      two_elsewhere;
-  logic [3:0]      two_at_offset;
-  logic [3:0]      rotates;
+  logic [3:0] candidate;
+  logic [3:0] rotates;
+
+  function automatic logic two_or_more(input logic [3:0] bits);
+    two_or_more = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (j < k) begin
+          two_or_more = two_or_more | (bits[j] & bits[k]);
+        end
+      end
+    end
+  endfunction
+
+  for (genvar i = 0; i < 4; i++) begin : g_decision
+    logic [3:0] at_offset;
+    logic [3:0] elsewhere;
+
+    always_comb begin
+      for (int j = 0; j < 4; j++) begin
+        at_offset[j] = since_previous[i][j] & last_known[j] & (last_offset[j] == last_offset[i]);
+        elsewhere[j] = since_previous[i][j] & !(last_known[j] & (last_offset[j] == last_offset[i]));
+      end
+    end
+
+    assign candidate[i] = seen_twice[i] & last_known[i] & previous_known[i] & (last_offset[i] == previous_offset[i]) & (last_offset[i] != 2'd0);
+    assign rotates[i]   = candidate[i] & !two_or_more(elsewhere) & (!(|elsewhere) | two_or_more(at_offset));
+  end
 
   always_comb begin
     rotate_offset = 2'd0;
-    for (int i = 0; i < 4; i++) begin
-      candidate[i] = seen_twice[i] & last_known[i] & previous_known[i] & (last_offset[i] == previous_offset[i]) & (last_offset[i] != 2'd0);
-      for (int j = 0; j < 4; j++) begin
-        at_offset[i][j] = since_previous[i][j] & last_known[j] & (last_offset[j] == last_offset[i]);
-        elsewhere[i][j] = since_previous[i][j] & !(last_known[j] & (last_offset[j] == last_offset[i]));
-      end
-      one_elsewhere[i] = |elsewhere[i];
-      two_elsewhere[i] = 1'b0;
-      two_at_offset[i] = 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        for (int k = j + 1; k < 4; k++) begin
-          two_elsewhere[i] = two_elsewhere[i] | (elsewhere[i][j] & elsewhere[i][k]);
-          two_at_offset[i] = two_at_offset[i] | (at_offset[i][j] & at_offset[i][k]);
-        end
-      end
-      rotates[i] = candidate[i] & !two_elsewhere[i] & (!one_elsewhere[i] | two_at_offset[i]);
-    end
     for (int i = 3; i >= 0; i--) begin
       if (rotates[i]) begin
         rotate_offset = last_offset[i];
