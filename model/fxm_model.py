@@ -44,6 +44,8 @@ GAIN_DEFAULT = 4
 # TOP REGISTERS
 ID_VALUE = 0x5646_4D01
 ALIGN_EXPECT_DEFAULT = 0x0302_0100
+# PHY cycles that the input still takes after the clear that leaves no instance provisioned
+INPUT_WINDOW_CYCLES = 4200 + 1
 
 
 def is_marker(block):
@@ -607,6 +609,8 @@ class Alignment:
     def restart(self):
         self.confirmed = [False] * 4
         self.history = [[] for _ in range(4)]
+        self.serials = [[] for _ in range(4)]
+        self.serial = 0
 
     def offset(self, partition, instance):
         expected = self.expect[partition]
@@ -615,13 +619,21 @@ class Alignment:
         return (instance - expected) % 4
 
     def common_offset(self):
-        for history in self.history:
+        """A candidate's last two reports share an offset d other than 0. Of the partitions that
+        have reported since the earlier of the two, at most one may have its last report
+        elsewhere, and then at least two must be at d."""
+        for candidate, history in enumerate(self.history):
             if len(history) < 2 or history[-1] != history[-2]:
                 continue
             offset = history[-1]
             if offset is None or offset == 0:
                 continue
-            if all(not other or other[-1] == offset for other in self.history):
+            since = self.serials[candidate][-2]
+            counted = [other for other in range(4)
+                       if self.serials[other] and self.serials[other][-1] >= since]
+            at_offset = sum(1 for other in counted if self.history[other][-1] == offset)
+            elsewhere = len(counted) - at_offset
+            if elsewhere == 0 or (elsewhere == 1 and at_offset >= 2):
                 return offset
         return None
 
@@ -629,6 +641,8 @@ class Alignment:
         """Returns True when the report rotates and restarts the stream."""
         offset = self.offset(partition, instance)
         self.history[partition] = (self.history[partition] + [offset])[-2:]
+        self.serials[partition] = (self.serials[partition] + [self.serial])[-2:]
+        self.serial += 1
         if instance == self.expect[partition]:
             self.confirmed[partition] = True
             return False
@@ -683,16 +697,28 @@ class FxmTop:
         self.alignment = Alignment()
         self.stores = [OverheadStore() for _ in range(4)]
         self.provisioned = 0
+        self.input_window = 0
         self.scratch = 0
 
+    def input_open(self):
+        return bool(self.provisioned) or self.input_window > 0
+
     def provision(self, mask):
-        if not self.provisioned and mask:
+        """The input opens with the first instance provisioned and closes a fixed window
+        after the last is cleared. Opening again clears the phase and the reports."""
+        mask &= 0xF
+        if mask and not self.input_open():
             self.deinterleaver.clear_phase()
-        self.provisioned = mask & 0xF
+            self.alignment.restart()
+        if self.provisioned and not mask:
+            self.input_window = INPUT_WINDOW_CYCLES
+        self.provisioned = mask
 
     def cycle(self, blocks, valids):
-        if not self.provisioned:
+        if not self.input_open():
             return [[] for _ in range(4)]
+        if not self.provisioned:
+            self.input_window -= 1
         self.deinterleaver.rotation = self.alignment.rotation
         kept = compact(blocks, valids, self.pad_pattern, self.pad_mask)
         return self.deinterleaver.distribute(kept)
