@@ -121,7 +121,9 @@ The PHY delivers up to eight blocks a cycle. Blocks whose valid is low and pad b
 discarded. The kept blocks of a cycle, in lane order, continue the stream: kept block number
 ``n`` (counted from the latest phase clear) belongs to FlexE instance ``(n + ROTATION) mod 4``,
 where the rotation is set by the alignment described below. The phase clears when the top's
-input gate opens, that is when the first instance is provisioned.
+input gate opens, that is when the first instance is provisioned. The first kept blocks after
+the first provisioning are those at the PHY pins in cycle ``A + 3``, ``A`` being the acknowledge
+of the first ``ENABLE`` write, with cycles numbered as in section "Provisioning".
 
 Framer output
 ~~~~~~~~~~~~~
@@ -140,8 +142,8 @@ The register port is a four-phase handshake on reg_clk. The requester raises ``r
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. It then
 drops ``reg_req``, and ``reg_ack`` falls after it. ``reg_rdata`` is valid while ``reg_ack`` is high.
 A new request may start once ``reg_ack`` is low. Every address is acknowledged; an unused address
-reads 0 and ignores writes. A round trip takes at most 12 reg_clk cycles when no overhead write
-delays it.
+reads 0 and ignores writes. A round trip, from ``reg_req`` rising to ``reg_ack`` rising, takes at
+most 12 reg_clk cycles, and a store read that an overhead write delays takes at most 13.
 
 Register map
 ------------
@@ -163,16 +165,18 @@ address          name               access  content
 ``0x0009``       ``ALIGN_STATUS``   ro      bits 3:0 instance I confirmed, bits 5:4 ``ROTATION``,
                                             bits 15:8 number of restarts (wraps)
 ``0x000A``       ``ALIGN_ALARM``    w1c     bit I: partition I reported an instance number that did not
-                                            match and did not lead to a rotation
+                                            match (section "Alignment at the top")
 ``0x000B``       ``PROVISIONED``    ro      bit I: the enable bit of partition I, as last written
-``0x000C``       ``SCRATCH``        rw      no function
+``0x000C``       ``SCRATCH``        rw      no function, default 0
 ``0x1000 +``     partition I        --      ``0x1000 + 0x100 I + a``: register ``a`` of ``u_partI``
 ``0x2000 +``     overhead store I   ro      ``0x2000 + 0x200 I + 2 e + h``: entry ``e`` (0 to 255),
                                             half ``h`` (0 low, 1 high)
 ===============  =================  ======  ===========================================================
 
 The values of ``PAD_PATTERN`` and ``PAD_MASK`` take effect at the next cycle's blocks. Bits of a
-register that the table does not name read 0.
+register that the table does not name read 0. Writing 1 to a bit of a w1c register (``ALIGN_ALARM``
+and the partitions' ``ALARM``) clears it, and an event in the cycle of the clear keeps its bit
+set.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -184,18 +188,22 @@ a     name                access  default  content
 ====  ==================  ======  =======  ==============================================================
 0x00  ``CTRL``            rw      0        bit 0 ``ENABLE``: the instance is provisioned
 0x01  ``OH_SPACING``      rw      20461    bits 14:0, blocks from one overhead block to the next;
-                                           values below 8 act as 8; taken when the lock starts a hunt
+                                           values below 8 act as 8 and read back as written; taken
+                                           when the lock starts a hunt
 0x02  ``FRAME_CYCLES``    rw      1168     bits 11:0, cycles per ODU frame; values below 16 act as 16
+                                           and read back as written
 0x03  ``OH_CYCLES``       rw      8        bits 11:0, cycles without payload at the start of a frame
 0x04  ``NOMINAL_COUNT``   rw      1825     bits 12:0, blocks per frame at a fill of 512
 0x05  ``GAIN``            rw      4        bits 3:0, shift ``g`` of the fill correction
 0x06  ``STATUS``          ro      --       bits 1:0 lock state (0 HUNT, 1 PRESYNC, 2 SYNC), bit 2
-                                           ``in_aligned``, bit 3 re-centring, bits 26:16 buffer fill
+                                           ``in_aligned``, bit 3 re-centring (reads 1 while the data
+                                           path is closed), bits 26:16 buffer fill
 0x07  ``ALARM``           w1c     0        bit 0 underflow, bit 1 overflow, bit 2 lock lost
 ====  ==================  ======  =======  ==============================================================
 
 ``FRAME_CYCLES``, ``OH_CYCLES``, ``NOMINAL_COUNT`` and ``GAIN`` are copied to working registers
-at each frame start, so a write takes effect at the next frame. Other addresses read 0.
+at each frame start, so a write takes effect at the next frame. Other addresses read 0, and bits
+that the table does not name read 0.
 
 Overhead store
 ~~~~~~~~~~~~~~
@@ -276,14 +284,16 @@ until the first frame start. A write that leaves ``ENABLE`` at its value has no 
 
 When a write clears ``ENABLE``, with its acknowledge in cycle ``A``, every frame whose
 ``odu_frame_start`` is in cycle ``A + 8`` or earlier is sent in full, with replacement blocks where
-the buffer runs out, and no later frame starts. A clear acknowledged before the grid has started
-acts as if acknowledged in the grid's first cycle. Let ``Z`` be the last cycle of the last frame
-at ``odu_``. The lock and the buffer still take the blocks received up to cycle ``Z + 1``, so
-``oh_`` can carry words up to cycle ``Z + 3``. The data path is held in reset in cycles ``Z + 3``
-to ``Z + 10`` and its clock then closes. From cycle ``Z + 4`` on ``odu_valid``,
-``odu_frame_start``, ``odu_block_count`` and ``oh_valid`` are 0. If ``ENABLE`` is set again with
-its acknowledge in cycle ``Z + 10`` or earlier, the reset is still made, the grid starts in cycle
-``Z + 11`` and the first ``odu_frame_start`` is in cycle ``Z + 18``.
+the buffer runs out, and no later frame starts. After a set from the unprovisioned state, a
+clear acknowledged before that set's grid has started (cycle ``A + 9`` of the set) acts as if
+acknowledged in the grid's first cycle. Let ``Z`` be the last cycle of the last frame at
+``odu_``. The lock still takes the blocks received up to cycle ``Z + 1`` and the buffer those up
+to cycle ``Z``, so ``oh_`` can carry words up to cycle ``Z + 3``. The data path is held in reset
+in cycles ``Z + 3`` to ``Z + 10``. From cycle ``Z + 4`` on ``odu_valid``, ``odu_frame_start``,
+``odu_block_count`` and ``oh_valid`` are 0. ``ENABLE`` is taken as it stands in cycle
+``Z + 10``. If it is set in that cycle, the reset is still made, the grid starts in cycle ``Z + 11``
+and the first ``odu_frame_start`` is in cycle ``Z + 18``. Otherwise the data path clock closes,
+so a set that is cleared again by cycle ``Z + 10`` has no effect.
 
 No block received before a provisioning write is sent after the frames that the write lets
 finish.
@@ -293,17 +303,22 @@ Overhead lock
 
 The lock counts the instance's blocks. Its states are:
 
-- ``HUNT``: the working spacing is loaded from ``OH_SPACING``. The first marker found starts the
-  count: it is overhead block 0 and the next overhead block is ``spacing`` blocks later. The state
-  becomes ``PRESYNC``.
+- ``HUNT``: the working spacing is the ``OH_SPACING`` in force when the hunt started. The first
+  marker found starts the count: it is overhead block 0 and the next overhead block is
+  ``spacing`` blocks later. The state becomes ``PRESYNC``.
 - ``PRESYNC``: every ``spacing`` blocks is an overhead block, numbered 0 to 7 in turn. A marker at
-  the next block-0 position gives ``SYNC``; anything else gives ``HUNT``.
+  the next block-0 position gives ``SYNC``, and that marker is the first block in ``SYNC`` (code 2,
+  sent on ``oh_``). Anything else gives ``HUNT``.
 - ``SYNC``: the lock holds while markers arrive at block-0 positions. Three block-0 positions in a
-  row without a marker give ``HUNT`` and set ``ALARM.lock lost``.
+  row without a marker give ``HUNT``. The block at the third missed position is already in
+  ``HUNT`` (code 0, not sent on ``oh_``), and ``ALARM.lock lost`` is set in cycle ``t + 3``, ``t``
+  being the cycle in which that block is received.
 
 The overhead frame number counts block-0 positions modulo 32. It is set to 0 at a marker whose
-OMF is 0 after a marker whose OMF was 1, so frame 0 is the first frame with OMF 0. Until such a
-marker is seen the number counts from 0 at the marker that started the lock.
+OMF is 0 when the lock's previous marker (the one that started the lock included) had OMF 1, so
+frame 0 is the first frame with OMF 0. A block-0 position without a marker advances the number
+and changes nothing else. Until such a marker is seen the number counts from 0 at the marker that
+started the lock.
 
 ``in_restart`` returns the lock to ``HUNT`` and empties the buffer.
 
@@ -312,8 +327,9 @@ Buffer
 
 While the instance is provisioned and ``in_aligned`` is high, every received block is written to
 the buffer, which holds 1024 blocks. This includes the blocks received after ``ENABLE`` is
-cleared, up to the data path reset. While ``in_aligned`` is low, received blocks are discarded
-and the lock still runs. ``in_aligned`` is taken in the same cycle as the blocks it admits.
+cleared, up to cycle ``Z`` of section "Provisioning". While ``in_aligned`` is low, received
+blocks are discarded and the lock still runs. ``in_aligned`` is taken in the same cycle as the
+blocks it admits.
 
 A block received in cycle ``t`` can be read by the justification decision of cycle ``t + 5`` or
 later. The fill is the number of blocks written and not yet read. For ``STATUS``, the count and
@@ -324,16 +340,17 @@ read by an earlier decision. A block received in cycle ``t`` therefore counts in
 
 The overflow test is made when a block is received. A block received in cycle ``t`` is dropped
 when the blocks written before it, less the blocks read by the decisions of cycle ``t`` and
-earlier, already number 1024. ``ALARM.overflow`` is then set in cycle ``t + 4``. After a drop,
-all later blocks are dropped up to the first cycle ``t`` in which the blocks written, less those
-read by the decisions of cycle ``t - 1`` and earlier, number 512 or less. The blocks of that
-cycle are written again, subject to the same test.
+earlier, already number 1024. After a drop, all later blocks are dropped up to the first cycle
+``t`` in which the blocks written, less those read by the decisions of cycle ``t - 1`` and
+earlier, number 512 or less. The blocks of that cycle are written again, subject to the same
+test. Only the drop that starts the dropping sets ``ALARM.overflow``, in cycle ``t + 4`` for a
+block received in cycle ``t``.
 
 When ``in_restart`` is received in cycle ``t``, the blocks of cycle ``t`` are discarded. The
 decisions up to cycle ``t + 2`` still read the buffer, and their blocks are sent. The buffer is
 then emptied, so the decision of cycle ``t + 3`` finds it empty, the fill in cycle ``t + 3`` is 0
-and a drop in progress ends. Blocks received from cycle ``t + 1`` on are written to the emptied
-buffer.
+and a drop in progress ends. In cycles ``t + 1`` and ``t + 2`` the fill is free. Blocks received
+from cycle ``t + 1`` on are written to the emptied buffer.
 
 Justification
 ~~~~~~~~~~~~~
@@ -369,19 +386,20 @@ in the frame's first cycle at ``odu_``, together with the blocks of its first de
 Alignment at the top
 --------------------
 
-Partition I expects instance ``ALIGN_EXPECT[8I+7:8I]``. Each marker on a partition's ``oh_``
-link is a report of the instance it carries (``oh_data[15:8]``). A report equal to the expected
-number confirms the partition: ``in_aligned`` rises and stays high until the next restart. A
-report that differs gives an offset ``d = (reported - expected) mod 4`` when the upper six bits
-agree, and none otherwise.
+Partition I expects instance ``ALIGN_EXPECT[8I+7:8I]``. Only a marker at a block-0 position on
+a partition's ``oh_`` link is a report, of the instance it carries (``oh_data[15:8]``). A report
+equal to the expected number confirms the partition: ``in_aligned`` rises and stays high until
+the next restart. A report that differs gives an offset ``d = (reported - expected) mod 4`` when
+the upper six bits agree, and none otherwise.
 
 The top rotates only when one offset is common to all: when some partition's last two reports
 since the latest restart both have the same offset ``d`` different from 0, and every partition
 that has reported since that restart has its last report at offset ``d``. The rotation then
 changes so that every partition receives its expected instance, ``in_restart`` pulses to all four
-partitions, every ``in_aligned`` falls and the reports are forgotten. A report that does not lead
-to a rotation and does not match sets that partition's bit in ``ALIGN_ALARM``; the other
-instances are not disturbed.
+partitions, every ``in_aligned`` falls and the reports are forgotten. A report that does not
+match sets that partition's bit in ``ALIGN_ALARM``, and the other instances are not disturbed.
+Only the report on which the top rotates sets no bit, so the reports that led up to a rotation
+leave their bits set.
 
 From the first kept block, and again from a restart, every partition whose instance is present
 is confirmed within 8 overhead frames of its instance, that is ``64 x OH_SPACING`` of its blocks,
