@@ -127,8 +127,8 @@ After ``core_rst_n`` every instance is unprovisioned and the framer outputs are 
 blocks are discarded until an instance is provisioned. Software then programs each partition
 and sets ``CTRL.ENABLE``. Until the top confirms an instance's number, its stream carries
 replacement blocks, and confirmation takes at most ``64 x OH_SPACING`` of that instance's blocks
-plus 64 cycles. The details are in "Vole-FXM interface", sections "Resets" and "Alignment at the
-top".
+plus 64 cycles, as long as the instances' numbers follow ``ALIGN_EXPECT`` in all but one place.
+The details are in "Vole-FXM interface", sections "Resets" and "Alignment at the top".
 
 Power and bumps
 ---------------
@@ -177,8 +177,10 @@ manifest               ``manifest.tsv``, both levels
 
 Note these points about them:
 
-- Each Liberty model is written in a session of its own, one corner each, from the level's SDC
-  without a driving cell on the ports, which the model would otherwise count into every arc.
+- Each Liberty model, the top's as well as the partition's, is written in a session of its own,
+  one corner each, from the level's SDC without a driving cell on the ports, which the model would
+  otherwise count into every arc. The port-register latency of section "Clocks" counts from the
+  same reference, a clock port without a driving cell.
 - The netlist leaves out taps, fill and decap cells.
 - The kit has one set of extraction rules, so the three SPEF files of a level carry the same
   parasitics. The top's SPEF ends at each partition pin, and each copy takes the partition's SPEF

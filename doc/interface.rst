@@ -120,10 +120,20 @@ PHY input
 The PHY delivers up to eight blocks a cycle. Blocks whose valid is low and pad blocks are
 discarded. The kept blocks of a cycle, in lane order, continue the stream: kept block number
 ``n`` (counted from the latest phase clear) belongs to FlexE instance ``(n + ROTATION) mod 4``,
-where the rotation is set by the alignment described below. The phase clears when the top's
-input gate opens, that is when the first instance is provisioned. The first kept blocks after
-the first provisioning are those at the PHY pins in cycle ``A + 3``, ``A`` being the acknowledge
-of the first ``ENABLE`` write, with cycles numbered as in section "Provisioning".
+where the rotation is set by the alignment described below.
+
+The top's input gate admits PHY blocks while any partition is provisioned and, after the clear
+that leaves none provisioned, for a drain window. The window covers the longest drain, a frame
+of 4095 cycles whose ``odu_frame_start`` is in cycle ``A + 8`` of that clear, so the last
+partition receives its blocks up to cycle ``Z + 1`` (section "Provisioning"). <WINDOW: the window is N
+cycles long, and the last blocks admitted are those at the PHY pins in cycle A + M, A being the
+acknowledge of that clear.> A set during the window keeps the gate open and clears nothing.
+While the gate is closed, PHY blocks are discarded.
+
+When the gate opens, the phase clears and every report and confirmation of section "Alignment at
+the top" is forgotten, while ``ROTATION`` and the restart count are kept. The first kept blocks
+after the first provisioning are those at the PHY pins in cycle ``A + 3``, ``A`` being the
+acknowledge of the first ``ENABLE`` write, with cycles numbered as in section "Provisioning".
 
 Framer output
 ~~~~~~~~~~~~~
@@ -262,9 +272,11 @@ Overhead link
 ~~~~~~~~~~~~~
 
 While the overhead lock is in ``SYNC``, each overhead block of the instance is sent once on the
-``oh_`` link, with ``oh_valid`` high for one cycle, in the order received. Overhead blocks are at
-least four cycles apart, because the spacing is at least 8 blocks and at most two blocks arrive
-per cycle.
+``oh_`` link, with ``oh_valid`` high for one cycle, in the order received. Only markers are sent
+at block-0 positions. A block there that is not a marker (section "Overhead blocks") is not sent,
+so it is no report and is not written to the overhead store. It still counts as a miss for the
+lock and keeps the position's code 2 at the framer. Overhead blocks are at least four cycles
+apart, because the spacing is at least 8 blocks and at most two blocks arrive per cycle.
 
 Partition function
 ------------------
@@ -313,6 +325,11 @@ The lock counts the instance's blocks. Its states are:
   row without a marker give ``HUNT``. The block at the third missed position is already in
   ``HUNT`` (code 0, not sent on ``oh_``), and ``ALARM.lock lost`` is set in cycle ``t + 3``, ``t``
   being the cycle in which that block is received.
+
+The blocks of a cycle are counted in lane order. When ``PRESYNC`` or ``SYNC`` falls to ``HUNT`` at
+a lane-0 position and lane 1 of the same cycle holds a marker, that marker starts the count
+(``PRESYNC``, overhead block 0 at that marker) as a marker found in ``HUNT`` would. A fall from
+``SYNC`` still sets ``ALARM.lock lost``.
 
 The overhead frame number counts block-0 positions modulo 32. It is set to 0 at a marker whose
 OMF is 0 when the lock's previous marker (the one that started the lock included) had OMF 1, so
@@ -388,14 +405,23 @@ Alignment at the top
 
 Partition I expects instance ``ALIGN_EXPECT[8I+7:8I]``. Only a marker at a block-0 position on
 a partition's ``oh_`` link is a report, of the instance it carries (``oh_data[15:8]``). A report
-equal to the expected number confirms the partition: ``in_aligned`` rises and stays high until
-the next restart. A report that differs gives an offset ``d = (reported - expected) mod 4`` when
-the upper six bits agree, and none otherwise.
+is judged when it is made, against the ``ALIGN_EXPECT`` then in force. A report equal to the
+expected number confirms the partition: ``in_aligned`` rises and stays high until the next
+restart. A report that differs gives an offset ``d = (reported - expected) mod 4`` when the upper
+six bits agree, and none otherwise. A partition that is unprovisioned or has lost its lock sends
+no reports.
 
-The top rotates only when one offset is common to all: when some partition's last two reports
-since the latest restart both have the same offset ``d`` different from 0, and every partition
-that has reported since that restart has its last report at offset ``d``. The rotation then
-changes so that every partition receives its expected instance, ``in_restart`` pulses to all four
+A partition is a candidate when its last two reports since the latest restart both have the same
+offset ``d`` different from 0. The partitions that count for it are the candidate itself and
+every partition that has reported since the candidate's report before its last one, that is
+within the candidate's latest overhead frame. The top rotates by ``d`` when, among the counted
+partitions, at most one has its last report at something other than ``d`` (no offset or another
+offset), and, if one has, at least two have theirs at ``d``. So with four counted, three at ``d``
+and one other rotate, and two and two do not. With two counted, both must be at ``d``. One wrong
+report rotates nothing, because a candidate needs two reports at ``d``. A partition that has
+stopped reporting stops counting once the candidate has made two reports after its last one.
+
+On a rotation ``ROTATION`` becomes ``(ROTATION + d) mod 4``, ``in_restart`` pulses to all four
 partitions, every ``in_aligned`` falls and the reports are forgotten. A report that does not
 match sets that partition's bit in ``ALIGN_ALARM``, and the other instances are not disturbed.
 Only the report on which the top rotates sets no bit, so the reports that led up to a rotation
@@ -403,7 +429,9 @@ leave their bits set.
 
 From the first kept block, and again from a restart, every partition whose instance is present
 is confirmed within 8 overhead frames of its instance, that is ``64 x OH_SPACING`` of its blocks,
-plus 64 cycles.
+plus 64 cycles. This holds when the present instances' numbers follow ``ALIGN_EXPECT`` in
+interleave order in all but one place. The partition that receives the instance at that place
+stays unconfirmed, with its ``ALIGN_ALARM`` bit set.
 
 Resets
 ------
@@ -415,8 +443,9 @@ reset           minimum length            effect of this reset alone
                 core_clk running          takes its reset value; partitions are unprovisioned, the
                                           alignment is cleared and the overhead stores' contents
                                           are undefined
-``reg_rst_n``   8 reg_clk cycles, with    the reg_clk side of the register port returns to idle;
-                reg_clk running           core_clk registers keep their values
+``reg_rst_n``   8 reg_clk cycles, with    ``reg_ack`` is low from the assertion of ``reg_rst_n``,
+                reg_clk running           and the reg_clk side of the register port returns to
+                                          idle; core_clk registers keep their values
 ==============  ========================  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset. The PHY input and the
