@@ -123,11 +123,12 @@ discarded. The kept blocks of a cycle, in lane order, continue the stream: kept 
 where the rotation is set by the alignment described below.
 
 The top's input gate admits PHY blocks while any partition is provisioned and, after the clear
-that leaves none provisioned, for a drain window. The window covers the longest drain, a frame
-of 4095 cycles whose ``odu_frame_start`` is in cycle ``A + 8`` of that clear, so the last
-partition receives its blocks up to cycle ``Z + 1`` (section "Provisioning"). The window is 4,200 cycles, so the last blocks admitted are those at the PHY pins in cycle
-``A + 4201``, ``A`` being the acknowledge of that clear. A set during the window keeps the gate open and clears nothing.
-While the gate is closed, PHY blocks are discarded.
+that leaves none provisioned, for a drain window. The window covers the longest drain, a frame of
+4095 cycles whose ``odu_frame_start`` is in cycle ``A + 8`` of that clear, so the last partition
+receives its blocks up to cycle ``Z + 1`` (section "Provisioning"). The window is 4,200 cycles, so
+the last blocks admitted are those at the PHY pins in cycle ``A + 4201``, ``A`` being the
+acknowledge of that clear. A set during the window keeps the gate open and clears nothing. While
+the gate is closed, PHY blocks are discarded.
 
 When the gate opens, the phase clears and every report and confirmation of section "Alignment at
 the top" is forgotten, while ``ROTATION`` and the restart count are kept. The first kept blocks
