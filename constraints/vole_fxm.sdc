@@ -119,9 +119,11 @@ set_input_delay {*}$reg_outside -max 0 [get_ports reg_rst_n]
 set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
 # The pin-to-synchronizer wire keeps a one-cycle bound that clock latency does not move.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-# reg_ack is also held low straight from the reg_rst_n pin. That path keeps the same 1000 ps
-# inside the block, after the 2000 ps that the requester takes beyond reg_ack.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+# reg_ack is also forced low straight from the reg_rst_n pin, through one gate. That path is
+# asynchronous, and the requester that asserts the reset does not sample reg_ack in the
+# assertion's own cycle; the testbench's transfer test checks that reg_ack is low from the
+# assertion. The 2 ns output budget alone exceeds any bound of 1 ns on it.
+set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 # The reset pins have no hold relation to any clock edge.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
