@@ -67,7 +67,8 @@
       "+test=traffic",
       "+test=traffic +seed=2",
       "+test=slip +seed=3",
-      "+test=resets +seed=4"
+      "+test=resets +seed=4",
+      "+test=reports"
     ]
   },
   "spec": "doc/interface.rst",

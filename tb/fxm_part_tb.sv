@@ -390,7 +390,11 @@ module fxm_part_tb;
   int       gen_to_next = 0;
   int       gen_index = 0;
   int       gen_frame = 0;
-  int       gen_suppress = 0;
+  int       gen_suppress = 0;       // block-0 positions still to go without a marker
+  bit       gen_lookalike = 1'b0;   // such a position holds a marker with another sync header
+  bit [1:0] gen_lookalike_header = 2'b10;
+  bit       gen_slip = 1'b0;        // the overhead restarts right after the last of them
+  int       gen_slip_lane = -1;     // lane of the last missing block-0 position before a slip
   bit       gen_stray = 1'b0;
   bit [7:0] gen_instance = 8'h00;
 
@@ -410,16 +414,28 @@ module fxm_part_tb;
     bit [31:0] r1 = rand32();
     bit [65:0] b;
     if (gen_to_next == 0) begin
+      bit missing = gen_index == 0 && gen_suppress > 0;
+      bit slip = 1'b0;
       if (gen_index == 0)
         gen_frame = (gen_frame + 1) % 32;
-      if (gen_index == 0 && gen_suppress == 0)
+      if (gen_index == 0 && !missing)
         b = marker_block(seq, gen_frame >= 16);
-      else
+      else if (missing && gen_lookalike) begin
+        b = marker_block(seq, gen_frame >= 16);
+        b[1:0] = gen_lookalike_header;
+      end else
         b = {seq[27:0], 1'b1, r0[2:0], r1[23:0], 8'h4B, 2'b01};
-      if (gen_index == 0 && gen_suppress > 0)
+      if (missing) begin
         gen_suppress--;
+        slip = gen_suppress == 0 && gen_slip;
+      end
       gen_index = (gen_index + 1) % 8;
       gen_to_next = gen_spacing - 1;
+      if (slip) begin
+        gen_index = 0;
+        gen_to_next = 0;
+        gen_slip = 1'b0;
+      end
     end else begin
       gen_to_next--;
       if (gen_stray) begin
@@ -444,6 +460,7 @@ module fxm_part_tb;
   int lock_off_time = 32'h7FFF_FFFF;
   int lock_losses = 0;
   int sync_entries = 0;
+  bit sync_marker_strict = 1'b0;   // the marker that gives SYNC must carry code 2 and be reported
 
   bit [71:0] oh_expect_data [$];
   bit        oh_expect_optional [$];
@@ -497,8 +514,8 @@ module fxm_part_tb;
           report = 1'b1;
           if (lock_state == PRESYNC) begin
             lock_set(SYNC);
-            allowed = 4'b0101;
-            optional = 1'b1;
+            allowed = sync_marker_strict ? 4'b0100 : 4'b0101;
+            optional = !sync_marker_strict;
           end else
             allowed = 4'b0100;
         end else begin
@@ -506,10 +523,9 @@ module fxm_part_tb;
           if (lock_state == PRESYNC)
             lock_hunt();
           else begin
+            // a block-0 position without a marker is no report
             lock_miss++;
             allowed = 4'b0101;
-            report = 1'b1;
-            optional = 1'b1;
             if (lock_miss == 3) begin
               lock_hunt();
               lock_losses++;
@@ -533,6 +549,7 @@ module fxm_part_tb;
 
   // TRAFFIC CONTROL, SET BY THE TEST SEQUENCE
   int rate64 = 0;                // blocks per cycle times 64
+  bit full_rate = 1'b0;          // two blocks every cycle
   int tokens = 0;
   bit traffic_hold = 1'b0;
   bit aligned_ctl = 1'b0;
@@ -1054,6 +1071,7 @@ module fxm_part_tb;
     bit [65:0] lanes [2];
     bit accepting;
     bit margin;
+    bit slip_pending;
     bit restarting = restart_ctl;
 
     if (rst_ctl != rst_driven && !rst_ctl)
@@ -1110,6 +1128,8 @@ module fxm_part_tb;
       tokens -= 64 * slots;
     end else
       tokens = 0;
+    if (!traffic_hold && full_rate)
+      slots = 2;
     if (marker_next) begin
       gen_frame = 0;
       gen_pattern(gen_spacing, 0);
@@ -1136,7 +1156,10 @@ module fxm_part_tb;
       end
       if (restarting && gen_to_next == 0)
         restart_overhead++;
+      slip_pending = gen_slip;
       lanes[l] = gen_block(seq);
+      if (slip_pending && !gen_slip)
+        gen_slip_lane = l;
       block_of[seq] = lanes[l];
       in_time_of[seq] = cycle;
       may_drop_of[seq] = !accepting || margin || !aligned_ctl;
@@ -1683,6 +1706,19 @@ module fxm_part_tb;
     alarm_clear();
     reg_write(REG_OH_SPACING, 32'd12);
 
+    // a look-alike of a marker at a block-0 position is a miss and no report
+    gen_lookalike = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      gen_lookalike_header = (k == 0) ? 2'b10 : (k == 1) ? 2'b00 : 2'b11;
+      gen_suppress = 1;
+      while (gen_suppress > 0)
+        step(1);
+      step(150);
+    end
+    gen_lookalike = 1'b0;
+    status_check("after look-alike markers");
+    alarm_expect(32'h0, "look-alike markers");
+
     // two missing markers hold the lock
     while (gen_frame % 16 > 12 || gen_index != 2)
       step(1);
@@ -1724,6 +1760,8 @@ module fxm_part_tb;
   endtask
 
   task automatic test_restart();
+    int entries;
+    int losses;
     set_spacing(16, 16);
     aligned_ctl = 1'b1;
     rate64 = 100;
@@ -1769,6 +1807,65 @@ module fxm_part_tb;
     if (restarts != 7 || recentre_checks < 3 || band_checks < 1)
       fail($sformatf("%0d restarts, %0d re-centring checks, %0d band checks", restarts, recentre_checks,
                      band_checks));
+
+    // Two blocks every cycle and an even spacing keep every block-0 position in one lane. The
+    // restart puts it in lane 0.
+    entries = sync_entries;
+    losses = lock_losses;
+    band_from = 32'h7FFF_FFFF;
+    reg_write(REG_OH_SPACING, 32'd8);
+    set_frame(64, 0, 128, 0);
+    traffic_hold = 1'b1;
+    step(3);
+    restart_ctl = 1'b1;
+    step(1);
+    full_rate = 1'b1;
+    gen_pattern(8, 0);
+    traffic_hold = 1'b0;
+    wait_sync(1000);
+    step(600);
+    alarm_clear();
+    sync_marker_strict = 1'b1;
+
+    // SYNC falls to HUNT at a lane-0 position and the overhead restarts in lane 1 of that cycle
+    gen_lookalike = 1'b1;
+    gen_lookalike_header = 2'b10;
+    gen_suppress = 3;
+    gen_slip = 1'b1;
+    while (gen_suppress > 0)
+      step(1);
+    if (gen_slip_lane != 0)
+      fail($sformatf("third missing marker in lane %0d, lane 0 intended", gen_slip_lane));
+    step(600);
+    status_check("after a lane-1 marker in the cycle that lost the lock");
+    alarm_expect(ALARM_LOCK_LOST, "lane-1 marker in the cycle that lost the lock");
+
+    // Lose the lock again with the new marker in lane 0, then let PRESYNC fail in lane 0 with a
+    // marker in lane 1
+    gen_suppress = 3;
+    gen_slip = 1'b1;
+    while (gen_suppress > 0)
+      step(1);
+    if (gen_slip_lane != 1)
+      fail($sformatf("third missing marker in lane %0d, lane 1 intended", gen_slip_lane));
+    while (gen_index == 0)
+      step(1);
+    if (lock_state != PRESYNC)
+      fail("the lock model is not in PRESYNC after a lane-0 marker");
+    gen_suppress = 1;
+    gen_slip = 1'b1;
+    while (gen_suppress > 0)
+      step(1);
+    if (gen_slip_lane != 0)
+      fail($sformatf("missing marker in PRESYNC in lane %0d, lane 0 intended", gen_slip_lane));
+    step(600);
+    status_check("after a lane-1 marker in the cycle that ended PRESYNC");
+    gen_lookalike = 1'b0;
+    sync_marker_strict = 1'b0;
+    full_rate = 1'b0;
+    if (sync_entries != entries + 3 || lock_losses != losses + 2)
+      fail($sformatf("%0d lock acquisitions and %0d losses in the lock model, 3 and 2 intended",
+                     sync_entries - entries, lock_losses - losses));
   endtask
 
   task automatic test_aligned();

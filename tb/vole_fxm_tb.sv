@@ -41,6 +41,11 @@ module vole_fxm_tb;
   localparam int LOAD_FULL   = 0;
   localparam int LOAD_JITTER = 1;
   localparam int LOAD_SWEEP  = 2;
+  localparam int LOAD_ALL    = 3;    // eight kept blocks a cycle, two of each instance
+
+  // The drain window after the last clear covers a frame of 4095 cycles, so the gate is
+  // certainly closed this long after a clear.
+  localparam int GATE_CLOSED_AFTER = 9000;
 
   // CLOCKS AND RESETS
   real  core_period;
@@ -121,11 +126,12 @@ module vole_fxm_tb;
 
   // RESULT
   int    errors = 0;
+  int    errors_before_case = 0;    // each case prints its own first failures
   string test_name;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 20)
+    if (errors - errors_before_case <= 20)
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
   endfunction
 
@@ -196,6 +202,14 @@ module vole_fxm_tb;
   logic [7:0]  corrupt_marker_value [4];
   bit          corrupt_marker_follow [4];    // corrupt the next marker too
   logic [7:0]  corrupt_marker_follow_value [4];
+  logic [7:0]  marker_number [4];            // instance number that the far end writes into markers
+  int          lookalike_count [4];          // markers still to be replaced by a look-alike
+  logic [1:0]  lookalike_header [4];
+  logic [7:0]  lookalike_number [4];
+  bit          block_zero [4][HISTORY];      // the block sits at a block-0 position of its instance
+  bit          drop_request = 1'b0;          // lose the next kept block of drop_instance
+  int          drop_instance = 0;
+  bit          streams_aligned = 1'b0;       // every instance starts at the same overhead position
   int          overhead_sent_cycle [4];
   int          overhead_sent_index [4];
   int          pad_lanes [8];
@@ -213,17 +227,20 @@ module vole_fxm_tb;
     int          block_number;
     int          frame;
     int          multiframe;
+    bit          at_block_zero;
     s = sent[instance_number];
     block = '0;
+    at_block_zero = 1'b0;
     if (until_overhead[instance_number] == 0) begin
       k = overhead_index[instance_number];
       block_number = k % 8;
       frame = (k / 8) % 32;
       multiframe = k / 256;
       if (block_number == 0) begin
+        at_block_zero = 1'b1;
         block[1:0]   = 2'b01;
         block[9:2]   = 8'h4B;
-        block[17:10] = 8'(instance_number);
+        block[17:10] = marker_number[instance_number];
         block[18]    = frame >= 16;
         block[23:19] = 5'(frame);
         block[33:24] = 10'(multiframe);
@@ -234,6 +251,11 @@ module vole_fxm_tb;
           corrupt_marker_request[instance_number] = corrupt_marker_follow[instance_number];
           corrupt_marker_value[instance_number] = corrupt_marker_follow_value[instance_number];
           corrupt_marker_follow[instance_number] = 1'b0;
+        end
+        if (lookalike_count[instance_number] > 0) begin
+          block[1:0]   = lookalike_header[instance_number];
+          block[17:10] = lookalike_number[instance_number];
+          lookalike_count[instance_number] = lookalike_count[instance_number] - 1;
         end
       end else begin
         block[1:0]   = 2'b10;
@@ -259,6 +281,7 @@ module vole_fxm_tb;
       until_overhead[instance_number] = until_overhead[instance_number] - 1;
     end
     history[instance_number][s % HISTORY] = block;
+    block_zero[instance_number][s % HISTORY] = at_block_zero;
     sent[instance_number] = s + 1;
     return block;
   endfunction
@@ -312,6 +335,10 @@ module vole_fxm_tb;
     for (int i = 0; i < 4; i++) begin
       until_overhead[i] = phy_random(spacing);
       overhead_index[i] = marker_first ? 8 * phy_random(32) : phy_random(256);
+      if (streams_aligned && i > 0) begin
+        until_overhead[i] = until_overhead[0];
+        overhead_index[i] = overhead_index[0];
+      end
     end
   endfunction
 
@@ -324,6 +351,7 @@ module vole_fxm_tb;
     int           count;
     int           high;
     int           low;
+    int           instance_number;
     keep = '0;
     if (phy_on) begin
       credit = credit + 25;
@@ -342,6 +370,10 @@ module vole_fxm_tb;
           end
           keep = random_lane_mask(count);
         end
+        LOAD_ALL: begin
+          keep = 8'hFF;
+          credit = 32;
+        end
         default: begin
           if (phy_cycle % 2 == 0) begin
             keep = 8'(sweep_mask);
@@ -358,10 +390,17 @@ module vole_fxm_tb;
     end
     for (int l = 0; l < 8; l++) begin
       if (keep[l]) begin
-        block = next_block((round_robin + phy_offset) % 4);
+        instance_number = (round_robin + phy_offset) % 4;
+        block = next_block(instance_number);
         round_robin = round_robin + 1;
         valids[l] = 1'b1;
         kept_lanes[l]++;
+
+        // the PHY loses this block, so the phase slips by one
+        if (drop_request && instance_number == drop_instance) begin
+          valids[l] = 1'b0;
+          drop_request = 1'b0;
+        end
       end else if (pads_enabled && (phy_on || idle_pads) && phy_random(2) == 1) begin
         block = make_pad();
         if (corrupt_pad_request && phy_on) begin
@@ -438,6 +477,7 @@ module vole_fxm_tb;
   bit  restart_seen [4];
   int  restart_replacements [4];
   bit  flags_relaxed [4];
+  int  odu_instance [4];          // instance that each framer output carries
   int  own_blocks [4];
   int  replacement_blocks [4];
   bit  in_frame [4];
@@ -465,7 +505,7 @@ module vole_fxm_tb;
 
   function automatic void session_restart(input int i);
     last_block_valid[i] = 1'b0;
-    floor_seq[i] = sent[i];
+    floor_seq[i] = sent[odu_instance[i]];
     flags_relaxed[i] = 1'b1;
   endfunction
 
@@ -580,6 +620,7 @@ module vole_fxm_tb;
 
   function automatic void check_block(input int i, input logic [65:0] block, input logic [1:0] flag);
     int          owner;
+    int          k;
     int          s;
     bit          known;
     bit          is_marker;
@@ -602,13 +643,14 @@ module vole_fxm_tb;
     end
     // a block is the instance's own when it equals the block sent under its number, which also
     // covers markers sent with a wrong instance number
+    k = odu_instance[i];
     s = int'(block[65:38]);
     owner = int'(block[17:10]);
-    if (s < sent[i] && s >= sent[i] - HISTORY && s >= 0 && history[i][s % HISTORY] == block)
-      owner = i;
+    if (s < sent[k] && s >= sent[k] - HISTORY && s >= 0 && history[k][s % HISTORY] == block)
+      owner = k;
     known = owner < 4 && s < sent[owner] && s >= sent[owner] - HISTORY && s >= 0
             && history[owner][s % HISTORY] == block;
-    if (!known || owner != i) begin
+    if (!known || owner != k) begin
       // a restart empties the buffer, so replacement blocks end the foreign part of the stream
       if (foreign_allowed[i] && restart_seen[i])
         fail($sformatf("odu%0d block %h of another instance after the restart", i, block));
@@ -646,7 +688,8 @@ module vole_fxm_tb;
     frame_real[i]++;
 
     // flags
-    is_marker = block[1:0] == 2'b01;
+    // A block at a block-0 position keeps the marker code whether or not it is a marker.
+    is_marker = block_zero[k][s % HISTORY];
     is_overhead = !is_marker && block[9:2] == TYPE_OVERHEAD;
     expected_flag = is_marker ? 2'd2 : is_overhead ? 2'd1 : 2'd0;
     if (flag != expected_flag) begin
@@ -736,20 +779,20 @@ module vole_fxm_tb;
   string step_label = "";
   logic monitor_ack = 1'b0;
   logic monitor_req = 1'b0;
-  int   reg_reset_cycles = 0;
 
   always @(posedge reg_clk) begin
-    if (!reg_rst_n)
-      reg_reset_cycles <= reg_reset_cycles + 1;
-    else
-      reg_reset_cycles <= 0;
-    if (reg_ack && !reg_rst_n && reg_reset_cycles >= 3)
-      fail("reg_ack high during reg_rst_n");
-    // the port acts on reg_rst_n through its synchronizer, so the first cycles of a reset are not judged
-    if (reg_ack && !monitor_ack && !monitor_req && (reg_rst_n || reg_reset_cycles >= 3))
+    if (reg_ack && !reg_rst_n)
+      fail({"reg_ack high during reg_rst_n", step_label});
+    if (reg_ack && !monitor_ack && !monitor_req)
       fail({"reg_ack rose without a request", step_label});
     monitor_ack <= reg_ack;
     monitor_req <= reg_req;
+  end
+
+  always @(negedge reg_rst_n) begin
+    #(0.1);
+    if (reg_ack)
+      fail({"reg_ack still high 0.1 ns after reg_rst_n fell", step_label});
   end
 
   realtime ack_rise_time = 0;
@@ -878,7 +921,7 @@ module vole_fxm_tb;
       if (masked == 1 && enable_register[p].previous == 0) begin
         if (in_frame[p]) begin
           restart_pending[p] = 1'b1;
-          restart_floor[p] = sent[p];
+          restart_floor[p] = sent[odu_instance[p]];
         end else begin
           clear_request[p] = NEVER;
           session_restart(p);
@@ -1310,7 +1353,26 @@ module vole_fxm_tb;
       wait_flow(4'hF, 200, 2500, $sformatf("offset %0d from reset release", order[n]));
     end
 
-    // the input gate closes and reopens: the phase clears and the rotation is kept
+    // ENABLE set again within the drain window after the last clear: the gate stays open and
+    // nothing is cleared. The PHY pauses meanwhile, so no report can confirm a partition again.
+    reg_read_word(ADDR_ALIGN_STATUS, status);
+    phy_on = 1'b0;
+    wait_cycles(2);
+    for (int p = 0; p < 4; p++)
+      part_write(p, CTRL, 0);
+    wait_cycles(400);
+    provision(4'hF);
+    reg_read_word(ADDR_ALIGN_STATUS, data);
+    if (data != status)
+      fail($sformatf("set within the drain window: ALIGN_STATUS %h, %h before", data, status));
+    phy_on = 1'b1;
+    wait_flow(4'hF, 300, 3000, "set within the drain window");
+    reg_read_word(ADDR_ALIGN_STATUS, data);
+    if (data != status)
+      fail($sformatf("set within the drain window: ALIGN_STATUS %h after traffic, %h before", data, status));
+
+    // the input gate closes after the drain window and reopens: the phase, reports and
+    // confirmations clear and the rotation is kept
     for (int n = 0; n < 2; n++) begin
       reg_read_word(ADDR_ALIGN_STATUS, status);
       phy_on = 1'b0;
@@ -1326,9 +1388,13 @@ module vole_fxm_tb;
       $display("gate closes after %0d kept blocks", round_robin);
       for (int p = 0; p < 4; p++)
         part_write(p, CTRL, 0);
-      wait_cycles(400);
+      wait_cycles(GATE_CLOSED_AFTER);
       provision(4'hF);
       wait_cycles(16);
+      reg_read_word(ADDR_ALIGN_STATUS, data);
+      if (data[15:4] != status[15:4] || data[3:0] != 4'h0)
+        fail($sformatf("gate reopened: ALIGN_STATUS %h before the first kept block, %h before the clear",
+                       data, status));
       start_phy(int'(status[5:4]), LOAD_JITTER, 1'b0);
       wait_flow(4'hF, 300, 3000, "gate reopened");
       reg_read_word(ADDR_ALIGN_STATUS, data);
@@ -1462,6 +1528,239 @@ module vole_fxm_tb;
     for (int p = 0; p < 4; p++)
       check_status_locked(p, "after the slip");
     stop_phy();
+  endtask
+
+  // ALIGNMENT REPORTS
+  // Every case starts from a core reset, with the overhead frames of the four streams aligned.
+  int case_own [4];
+
+  // The framer outputs are quiet after the reset, so the checker's mapping changes only then.
+  task automatic case_start(input string what);
+    stop_phy();
+    core_reset(16 + seq_random(8));
+    for (int i = 0; i < 4; i++) begin
+      marker_number[i] = 8'(i);
+      odu_instance[i] = i;
+      lookalike_count[i] = 0;
+      foreign_allowed[i] = 1'b0;
+      foreign_seen[i] = 1'b0;
+      restart_seen[i] = 1'b0;
+      restart_replacements[i] = 0;
+      gap_allowed[i] = 1'b0;
+      session_restart(i);
+      case_own[i] = own_blocks[i];
+    end
+    spacing = 8;
+    streams_aligned = 1'b1;
+    errors_before_case = errors;
+    $display("case %s", what);
+  endtask
+
+  task automatic case_end(input string what);
+    stop_phy();
+    $display("case %s: %0d errors", what, errors - errors_before_case);
+  endtask
+
+  task automatic setup_frames(input bit [3:0] mask, input int frame, input int overhead, input int nominal,
+                              input int gain);
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p])
+        continue;
+      part_write(p, OH_SPACING, spacing);
+      part_write(p, FRAME_CYCLES, frame);
+      part_write(p, OH_CYCLES, overhead);
+      part_write(p, NOMINAL_COUNT, nominal);
+      part_write(p, GAIN, gain);
+    end
+  endtask
+
+  // Waits for the restart count to move on from restarts_before, at the latest until every
+  // instance has sent the given number of blocks since the reference, plus 64 cycles.
+  task automatic wait_restart(input int restarts_before, input int blocks, input string what,
+                              output logic [31:0] status);
+    bit reached;
+    bit last_read;
+    int reached_cycle;
+    int start;
+    reached_cycle = NEVER;
+    start = cycle;
+    forever begin
+      reached = 1'b1;
+      for (int i = 0; i < 4; i++)
+        if (sent[i] - reference_sent[i] < blocks)
+          reached = 1'b0;
+      if (reached && reached_cycle == NEVER)
+        reached_cycle = cycle;
+      last_read = reached && cycle >= reached_cycle + 64;
+      reg_read_word(ADDR_ALIGN_STATUS, status);
+      if (int'(status[15:8]) != restarts_before) begin
+        $display("%s: restart seen %0d cycles after the reference", what, cycle - start);
+        return;
+      end
+      if (last_read || cycle - start > 400000) begin
+        fail($sformatf("%s: no rotation within %0d blocks of each instance plus 64 cycles, ALIGN_STATUS %h",
+                       what, blocks, status));
+        return;
+      end
+    end
+  endtask
+
+  // One instance numbered wrongly for good: one rotation, then only its own partition unconfirmed.
+  task automatic numbering_case(input logic [31:0] numbers, input int faulty, input string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [3:0]  healthy;
+    int          victim;
+    case_start(what);
+    for (int i = 0; i < 4; i++)
+      marker_number[i] = numbers[8 * i +: 8];
+    healthy = 4'hF & ~(4'b1 << faulty);
+    setup_frames(4'hF, 200, 8, 313, 4);
+    provision(4'hF);
+    wait_cycles(16);
+
+    // the first kept block belongs to the instance numbered 1, so rotation 1 is needed
+    start_phy(1, LOAD_FULL, 1'b1);
+    mark_reference();
+    wait_restart(0, 64 * 8, what, status);
+    mark_reference();
+    wait_confirmed(healthy, 64 * 8, what, status);
+    reg_read_word(ADDR_ALIGN_STATUS, status);
+    if (status != {16'd0, 8'd1, 4'd1, healthy})
+      fail($sformatf("%s: ALIGN_STATUS %h, %h expected", what, status, {16'd0, 8'd1, 4'd1, healthy}));
+
+    // only the faulty instance's partition reports a mismatch
+    reg_write_word(ADDR_ALIGN_ALARM, 32'hF);
+    wait_cycles(300);
+    reg_expect(ADDR_ALIGN_ALARM, 32'(1 << faulty), {what, ": ALIGN_ALARM"});
+    wait_flow(healthy, 300, 3000, what);
+    if (own_blocks[faulty] != case_own[faulty])
+      fail($sformatf("%s: odu%0d delivered %0d blocks of its unconfirmed instance", what, faulty,
+                     own_blocks[faulty] - case_own[faulty]));
+
+    // one wrong report of a healthy instance rotates nothing
+    victim = (faulty + 1 + seq_random(3)) % 4;
+    corrupt_marker_value[victim] = 8'((victim + 1) % 4);
+    corrupt_marker_request[victim] = 1'b1;
+    while (corrupt_marker_request[victim])
+      wait_cycles(8);
+    wait_cycles(300);
+    reg_expect(ADDR_ALIGN_ALARM, 32'((1 << faulty) | (1 << victim)), {what, ": ALIGN_ALARM after one wrong report"});
+    reg_read_word(ADDR_ALIGN_STATUS, data);
+    if (data != status)
+      fail($sformatf("%s: ALIGN_STATUS %h after one wrong report of instance %0d, %h before", what, data, victim,
+                     status));
+    wait_flow(healthy, 300, 3000, {what, ", after one wrong report"});
+    case_end(what);
+  endtask
+
+  // Partition 3 is unprovisioned and silent. A phase slip of one, or a rewrite of ALIGN_EXPECT,
+  // must still rotate the other three.
+  task automatic silent_case(input bit rewrite, input string what);
+    logic [31:0] status;
+    logic [31:0] status_before;
+    int          rotation;
+    case_start(what);
+    setup_frames(4'hF, 200, 8, 313, 4);
+    provision(4'hF);
+    wait_cycles(16);
+    start_phy(0, LOAD_FULL, 1'b1);
+    mark_reference();
+    wait_confirmed(4'hF, 64 * 8, what, status);
+    wait_flow(4'hF, 300, 3000, what);
+    part_write(3, CTRL, 0);
+    wait_cycles(2000);
+    reg_read_word(ADDR_ALIGN_STATUS, status_before);
+    for (int i = 0; i < 3; i++) begin
+      foreign_allowed[i] = 1'b1;
+      gap_allowed[i] = 1'b1;
+      flags_relaxed[i] = 1'b1;
+    end
+    if (rewrite) begin
+      // partitions 0 to 2 expect instances 1 to 3, a rotation by 3
+      for (int i = 0; i < 3; i++) begin
+        odu_instance[i] = i + 1;
+        session_restart(i);
+      end
+      reg_write_word(ADDR_ALIGN_EXPECT, 32'h0003_0201);
+      rotation = int'(2'(status_before[5:4] + 2'd3));
+    end else begin
+      // a block of instance 3 is lost, so partitions 0 to 2 receive their neighbours' instances
+      drop_instance = 3;
+      drop_request = 1'b1;
+      while (drop_request)
+        wait_cycles(1);
+      rotation = int'(2'(status_before[5:4] + 2'd1));
+    end
+
+    // within two overhead frames plus the reaction time
+    mark_reference();
+    wait_restart(int'(status_before[15:8]), 2 * 8 * spacing, what, status);
+    mark_reference();
+    wait_confirmed(4'b0111, 64 * 8, what, status);
+    reg_read_word(ADDR_ALIGN_STATUS, status);
+    if (status != {16'd0, 8'(status_before[15:8] + 8'd1), 2'b00, 2'(rotation), 4'b0111})
+      fail($sformatf("%s: ALIGN_STATUS %h, rotation %0d, one more restart and partitions 0 to 2 confirmed expected",
+                     what, status, rotation));
+    wait_flow(4'b0111, 400, 3000, what);
+    for (int i = 0; i < 3; i++) begin
+      if (foreign_allowed[i] && foreign_seen[i])
+        fail($sformatf("%s: odu%0d never carried instance %0d", what, i, odu_instance[i]));
+      foreign_allowed[i] = 1'b0;
+    end
+    wait_flow(4'b0111, 300, 3000, what);
+    case_end(what);
+  endtask
+
+  task automatic send_lookalike(input int i, input logic [1:0] header, input logic [7:0] number,
+                                input int count, input string what);
+    lookalike_header[i] = header;
+    lookalike_number[i] = number;
+    lookalike_count[i] = count;
+    while (lookalike_count[i] > 0)
+      wait_cycles(4);
+    wait_cycles(300);
+    reg_expect(ADDR_ALIGN_ALARM, 0, $sformatf("%s: ALIGN_ALARM after %0d look-alike markers with sync header %b and number %h on instance %0d",
+                                              what, count, header, number, i));
+  endtask
+
+  // Blocks at block-0 positions that read like markers but are none are no reports.
+  task automatic lookalike_case(input bit [3:0] mask, input string what);
+    logic [31:0] status;
+    logic [31:0] status_before;
+    int          j;
+    case_start(what);
+    setup_frames(mask, 64, 0, 128, 0);
+    provision(mask);
+    wait_cycles(16);
+    start_phy(0, LOAD_ALL, 1'b1);
+    mark_reference();
+    wait_confirmed(mask, 64 * 8, what, status);
+    wait_flow(mask, 300, 3000, what);
+    reg_write_word(ADDR_ALIGN_ALARM, 32'hF);
+    reg_read_word(ADDR_ALIGN_STATUS, status_before);
+    if (mask == 4'hF) begin
+      j = seq_random(4);
+      send_lookalike(j, 2'b10, 8'(j ^ 2), 1, what);
+      send_lookalike((j + 1) % 4, 2'b00, 8'(((j + 1) % 4) ^ 1), 1, what);
+      send_lookalike((j + 2) % 4, 2'b11, 8'(((j + 2) % 4) ^ 3), 1, what);
+    end else begin
+      send_lookalike(0, 2'b10, 8'd2, 2, what);
+    end
+    reg_read_word(ADDR_ALIGN_STATUS, status);
+    if (status != status_before)
+      fail($sformatf("%s: ALIGN_STATUS %h after the look-alike markers, %h before", what, status, status_before));
+    wait_flow(mask, 300, 3000, what);
+    case_end(what);
+  endtask
+
+  task automatic test_reports();
+    numbering_case(32'h8302_0100, 3, "numbers 0, 1, 2, 0x83");
+    numbering_case(32'h0303_0100, 2, "numbers 0, 1, 3, 3");
+    silent_case(1'b0, "phase slip with partition 3 unprovisioned");
+    silent_case(1'b1, "ALIGN_EXPECT rewritten with partition 3 unprovisioned");
+    lookalike_case(4'hF, "look-alike markers, four partitions");
+    lookalike_case(4'h1, "look-alike markers, partition 0 alone");
   endtask
 
   // OVERHEAD STORE
@@ -1716,6 +2015,64 @@ module vole_fxm_tb;
   always @(negedge core_rst_n)
     core_fall_time = $realtime;
 
+  // A read of ID is raised in reg_clk cycle 0 and reg_rst_n falls shortly before cycle lead, for
+  // 8.5 cycles. The requester drops the read at the fall unless it was answered, and raises a read
+  // of SCRATCH in cycle lead, which must be performed after the reset.
+  task automatic reg_reset_before_ack(input int lead);
+    logic [31:0] data;
+    bit          answered;
+    int          n;
+    @(posedge reg_clk);
+    while (reg_ack)
+      @(posedge reg_clk);
+    reg_write <= 1'b0;
+    reg_addr <= ADDR_ID;
+    reg_req <= 1'b1;
+    answered = 1'b0;
+    for (int c = 1; c < lead; c++) begin
+      @(posedge reg_clk);
+      if (reg_ack && !answered) begin
+        answered = 1'b1;
+        if (reg_rdata != ID_VALUE)
+          fail($sformatf("ID read before reg_rst_n (lead %0d) returned %h", lead, reg_rdata));
+        reg_req <= 1'b0;
+      end
+    end
+    #(REG_PERIOD - 0.6);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    fork
+      begin
+        #(8.5 * REG_PERIOD);
+        reg_rst_n = 1'b1;
+      end
+    join_none
+    @(posedge reg_clk);
+    reg_addr <= ADDR_SCRATCH;
+    reg_req <= 1'b1;
+    n = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack)
+        break;
+      n++;
+      if (n > 40) begin
+        fail($sformatf("no reg_ack for a SCRATCH read raised during reg_rst_n (lead %0d)", lead));
+        break;
+      end
+    end
+    data = reg_rdata;
+    if (reg_ack && data != 32'h5C5C_5C5C)
+      fail($sformatf("SCRATCH read raised during reg_rst_n (lead %0d) returned %h, 5c5c5c5c expected",
+                     lead, data));
+    reg_req <= 1'b0;
+    while (!reg_rst_n)
+      @(posedge reg_clk);
+    @(posedge reg_clk);
+    while (reg_ack)
+      @(posedge reg_clk);
+  endtask
+
   // The reset start steps through every core_clk cycle of a transfer and its four-phase tail.
   task automatic test_transfer_resets();
     logic [31:0] data;
@@ -1736,6 +2093,14 @@ module vole_fxm_tb;
     unseen_steps = 0;
     unseen_undone = 0;
     unseen_limit = int'(UNSEEN_RESET_NS / core_period);
+
+    // reg_rst_n in the last cycles before reg_ack, with a request raised during it
+    reg_write_word(ADDR_SCRATCH, 32'h5C5C_5C5C);
+    for (int lead = 3; lead <= 10; lead++) begin
+      step_label = $sformatf(" (reg_rst_n %0d cycles after a read of ID)", lead);
+      reg_reset_before_ack(lead);
+    end
+    step_label = "";
     for (int domain = 0; domain < 2; domain++) begin
       for (int step = 0; step < 90; step++) begin
         p = step % 5;
@@ -1963,6 +2328,32 @@ module vole_fxm_tb;
       part_write(q, NOMINAL_COUNT, short_nominal);
     end
     wait_flow(4'hF, 200, 3000, "short frames again");
+
+    // the last clear, 40 blocks into a frame: the frame in flight carries the instance's blocks
+    for (int q = 1; q < 4; q++)
+      part_write(q, CTRL, 0);
+    part_write(0, NOMINAL_COUNT, 1825);
+    part_write(0, OH_CYCLES, 8);
+    part_write(0, FRAME_CYCLES, 1168);
+    part_write(0, GAIN, 4);
+    load_mode = LOAD_FULL;
+    wait_cycles(3 * 1168);
+    start = frame_start_cycle[0];
+    while (frame_start_cycle[0] == start)
+      wait_cycles(1);
+    start = replacement_blocks[0];
+    wait_cycles(1168 - 12);
+    if (replacement_blocks[0] != start)
+      fail($sformatf("odu0 sent %0d replacement blocks in the frame before the last clear",
+                     replacement_blocks[0] - start));
+    part_write(0, CTRL, 0);
+    $display("last clear acknowledged in frame cycle %0d", cycle - frame_start_cycle[0]);
+    while (in_frame[0])
+      wait_cycles(1);
+    if (frame_replacement[0] != 0)
+      fail($sformatf("odu0 frame from cycle %0d after the last clear: %0d replacement blocks of %0d",
+                     frame_start_cycle[0], frame_replacement[0], frame_count[0]));
+    reg_expect(ADDR_PROVISIONED, 0, "PROVISIONED after the last clear");
     stop_phy();
   endtask
 
@@ -1987,6 +2378,9 @@ module vole_fxm_tb;
     seq_state = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 7);
     for (int i = 0; i < 4; i++) begin
       sent[i] = 0;
+      odu_instance[i] = i;
+      marker_number[i] = 8'(i);
+      lookalike_count[i] = 0;
       corrupt_marker_request[i] = 1'b0;
       corrupt_marker_follow[i] = 1'b0;
       foreign_allowed[i] = 1'b0;
@@ -2031,6 +2425,7 @@ module vole_fxm_tb;
       "resets":   test_resets();
       "transfer": test_transfer_resets();
       "traffic":  test_traffic();
+      "reports":  test_reports();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(100);
