@@ -44,6 +44,8 @@ GAIN_DEFAULT = 4
 # TOP REGISTERS
 ID_VALUE = 0x5646_4D01
 ALIGN_EXPECT_DEFAULT = 0x0302_0100
+# PHY cycles that the input still takes after the clear that leaves no instance provisioned
+INPUT_WINDOW_CYCLES = 4200 + 1
 
 
 def is_marker(block):
@@ -135,7 +137,9 @@ class OverheadLock:
         self.misses = 0
 
     def receive(self, block, spacing_register):
-        """Returns (flag, overhead word or None, lock lost)."""
+        """Returns (flag, overhead word or None, lock lost). A hunt that a
+        block-0 position starts takes spacing_register, the OH_SPACING of the
+        cycle before the position's."""
         if self.state == HUNT:
             if is_marker(block):
                 self.state = PRESYNC
@@ -175,6 +179,8 @@ class OverheadLock:
 
         if self.state != SYNC:
             return FLAG_PAYLOAD, None, False
+        if self.number == 0 and not marker:
+            return FLAG_MARKER, None, False
         word = ((block >> 2) & ((1 << 64) - 1)) | (self.number << 64) | (self.frame << 67)
         flag = FLAG_MARKER if self.number == 0 else FLAG_OVERHEAD
         return flag, word, False
@@ -270,6 +276,7 @@ class FxmPart:
 
     def reset_data_path(self):
         self.lock = OverheadLock(self.oh_spacing)
+        self.spacing_before = self.oh_spacing
 
         # buffer
         self.write_pointer = 0
@@ -462,7 +469,7 @@ class FxmPart:
             if self.dropping and fill_before <= FILL_CENTRE:
                 self.dropping = False
             for block in lanes:
-                flag, word, lost = self.lock.receive(block, self.oh_spacing)
+                flag, word, lost = self.lock.receive(block, self.spacing_before)
                 if word is not None:
                     oh_word = word
                 if lost:
@@ -474,6 +481,7 @@ class FxmPart:
                     self.dropping = True
                     continue
                 accepted.append((block, flag))
+        self.spacing_before = self.oh_spacing
 
         # frame grid, three cycles ahead of the decisions
         grid = GridCycle(start=self.grid_start,
@@ -601,6 +609,8 @@ class Alignment:
     def restart(self):
         self.confirmed = [False] * 4
         self.history = [[] for _ in range(4)]
+        self.serials = [[] for _ in range(4)]
+        self.serial = 0
 
     def offset(self, partition, instance):
         expected = self.expect[partition]
@@ -609,13 +619,21 @@ class Alignment:
         return (instance - expected) % 4
 
     def common_offset(self):
-        for history in self.history:
+        """A candidate's last two reports share an offset d other than 0. Of the partitions that
+        have reported since the earlier of the two, at most one may have its last report
+        elsewhere, and then at least two must be at d."""
+        for candidate, history in enumerate(self.history):
             if len(history) < 2 or history[-1] != history[-2]:
                 continue
             offset = history[-1]
             if offset is None or offset == 0:
                 continue
-            if all(not other or other[-1] == offset for other in self.history):
+            since = self.serials[candidate][-2]
+            counted = [other for other in range(4)
+                       if self.serials[other] and self.serials[other][-1] >= since]
+            at_offset = sum(1 for other in counted if self.history[other][-1] == offset)
+            elsewhere = len(counted) - at_offset
+            if elsewhere == 0 or (elsewhere == 1 and at_offset >= 2):
                 return offset
         return None
 
@@ -623,6 +641,8 @@ class Alignment:
         """Returns True when the report rotates and restarts the stream."""
         offset = self.offset(partition, instance)
         self.history[partition] = (self.history[partition] + [offset])[-2:]
+        self.serials[partition] = (self.serials[partition] + [self.serial])[-2:]
+        self.serial += 1
         if instance == self.expect[partition]:
             self.confirmed[partition] = True
             return False
@@ -677,16 +697,28 @@ class FxmTop:
         self.alignment = Alignment()
         self.stores = [OverheadStore() for _ in range(4)]
         self.provisioned = 0
+        self.input_window = 0
         self.scratch = 0
 
+    def input_open(self):
+        return bool(self.provisioned) or self.input_window > 0
+
     def provision(self, mask):
-        if not self.provisioned and mask:
+        """The input opens with the first instance provisioned and closes a fixed window
+        after the last is cleared. Opening again clears the phase and the reports."""
+        mask &= 0xF
+        if mask and not self.input_open():
             self.deinterleaver.clear_phase()
-        self.provisioned = mask & 0xF
+            self.alignment.restart()
+        if self.provisioned and not mask:
+            self.input_window = INPUT_WINDOW_CYCLES
+        self.provisioned = mask
 
     def cycle(self, blocks, valids):
-        if not self.provisioned:
+        if not self.input_open():
             return [[] for _ in range(4)]
+        if not self.provisioned:
+            self.input_window -= 1
         self.deinterleaver.rotation = self.alignment.rotation
         kept = compact(blocks, valids, self.pad_pattern, self.pad_mask)
         return self.deinterleaver.distribute(kept)

@@ -4,12 +4,12 @@ import unittest
 
 from fxm_model import (ALARM_LOCK_LOST, ALARM_OVERFLOW, ALARM_UNDERFLOW, BLOCK_MASK,
                        CSR_CTRL, CSR_FRAME_CYCLES, CSR_GAIN, CSR_NOMINAL_COUNT, CSR_OH_CYCLES,
-                       CSR_OH_SPACING, FLAG_MARKER, FLAG_OVERHEAD, FLAG_REPLACEMENT, HUNT,
-                       PAD_MASK_DEFAULT, PAD_PATTERN_DEFAULT, PRESYNC, REPLACEMENT, SYNC,
+                       CSR_OH_SPACING, FLAG_MARKER, FLAG_OVERHEAD, FLAG_PAYLOAD, FLAG_REPLACEMENT,
+                       HUNT, PAD_MASK_DEFAULT, PAD_PATTERN_DEFAULT, PRESYNC, REPLACEMENT, SYNC,
                        Alignment, Deinterleaver, FxmPart, FxmTop, OverheadLock, OverheadStore,
                        PartInputs, compact, frame_count, is_pad, justify_step,
                        is_marker, justify_step_parallel, make_marker)
-from make_cases import InstanceStream, rate_pattern
+from make_cases import InstanceStream, marker_lookalike, rate_pattern
 
 
 # PARTITION DRIVER
@@ -254,6 +254,38 @@ class LockTest(unittest.TestCase):
         self.assertEqual(lost.count(True), 1)
         self.assertEqual(part_lock.state, HUNT)
 
+    def test_non_marker_at_block_zero_not_sent(self):
+        lock = OverheadLock(8)
+        stream = InstanceStream(0, 8)
+        self.feed(lock, stream, 64 * 2)
+        self.assertEqual(lock.state, SYNC)
+        for frame in range(3):
+            stream.replaced[64 * (2 + frame)] = marker_lookalike(frame)
+        results = self.feed(lock, stream, 64 * 3)
+        self.assertEqual(results[0][:2], (FLAG_MARKER, None))
+        self.assertEqual(results[64][:2], (FLAG_MARKER, None))
+        self.assertEqual(results[128], (FLAG_PAYLOAD, None, True))
+        self.assertTrue(all(word is None or (word >> 64) & 0x7 != 0 for _, word, _ in results))
+        self.assertEqual(lock.state, HUNT)
+
+    def test_marker_behind_a_fall_starts_the_count(self):
+        for state, missed, lost in ((SYNC, [64 * 3, 64 * 4, 64 * 5], True), (PRESYNC, [64], False)):
+            lock = OverheadLock(8)
+            stream = InstanceStream(0, 8)
+            stream.corrupt.update(missed)
+            self.feed(lock, stream, missed[-1])
+            self.assertEqual(lock.state, state)
+            self.assertEqual(self.feed(lock, stream, 1)[0][2], lost)
+            self.assertEqual(lock.state, HUNT)
+            stream.index = missed[-1] + 64
+            self.feed(lock, stream, 1)
+            self.assertEqual(lock.state, PRESYNC)
+            flags = [flag for flag, _, _ in self.feed(lock, stream, 128)]
+            self.assertEqual(lock.state, SYNC)
+            self.assertEqual(flags[63], FLAG_MARKER)
+            self.assertEqual(flags[71:120:8], [FLAG_OVERHEAD] * 7)
+            self.assertEqual(flags[127], FLAG_MARKER)
+
     def test_lock_lost_alarm_in_partition(self):
         bench = PartBench(SHORT + [(CSR_CTRL, 1)])
         bench.stream.corrupt.update({64 * 20, 64 * 21, 64 * 22})
@@ -391,16 +423,67 @@ class AlignmentTest(unittest.TestCase):
         self.assertEqual(alignment.rotation, 0)
         self.assertEqual(alignment.alarm, 0x3)
 
-    def test_disagreeing_partition_blocks_rotation(self):
+    def frame(self, alignment, numbers):
+        """One marker of every instance in partition order, up to a rotation."""
+        for partition, number in enumerate(numbers):
+            if number is not None and alignment.report(partition, number):
+                return True
+        return False
+
+    def test_one_partition_elsewhere_of_four_rotates(self):
+        # Instances numbered 0, 1, 2, 0x83 and 0, 1, 3, 3, every partition one instance ahead
+        for numbers, faulty in (([0, 1, 2, 0x83], 3), ([0, 1, 3, 3], 2)):
+            alignment = Alignment()
+            ahead = numbers[1:] + numbers[:1]
+            self.assertFalse(self.frame(alignment, ahead))
+            self.assertTrue(self.frame(alignment, ahead))
+            self.assertEqual(alignment.rotation, 1)
+            for _ in range(8):
+                self.assertFalse(self.frame(alignment, numbers))
+            confirmed = [partition != faulty for partition in range(4)]
+            self.assertEqual(alignment.confirmed, confirmed)
+            self.assertEqual(alignment.alarm & (1 << faulty), 1 << faulty)
+            self.assertEqual(alignment.rotation, 1)
+
+    def test_two_against_two_does_not_rotate(self):
         alignment = Alignment()
-        alignment.report(1, 1)
+        for _ in range(4):
+            self.assertFalse(self.frame(alignment, [1, 2, 0, 1]))
+        self.assertEqual(alignment.rotation, 0)
+        self.assertEqual(alignment.alarm, 0xF)
+
+    def test_one_against_one_does_not_rotate(self):
+        alignment = Alignment()
+        for _ in range(4):
+            self.assertFalse(self.frame(alignment, [1, 3, None, None]))
+        self.assertEqual(alignment.rotation, 0)
+
+    def test_two_of_two_rotate(self):
+        alignment = Alignment()
+        self.assertFalse(self.frame(alignment, [2, 3, None, None]))
+        self.assertTrue(self.frame(alignment, [2, 3, None, None]))
+        self.assertEqual(alignment.rotation, 2)
+
+    def test_silent_partition_stops_counting(self):
+        alignment = Alignment()
+        for _ in range(2):
+            self.frame(alignment, [0, 1, 2, 3])
+        self.assertEqual(alignment.confirmed, [True] * 4)
+        # Partition 3 falls silent, then a slip of one reaches the other three.
+        self.assertFalse(self.frame(alignment, [1, 2, 3, None]))
+        self.assertTrue(self.frame(alignment, [1, 2, 3, None]))
+        self.assertEqual(alignment.rotation, 1)
+
+    def test_silent_partition_counts_within_the_frame(self):
+        alignment = Alignment()
         alignment.report(0, 1)
+        alignment.report(1, 1)
         self.assertFalse(alignment.report(0, 1))
         self.assertEqual(alignment.rotation, 0)
         self.assertTrue(alignment.confirmed[1])
-        alignment.report(3, 2)
-        alignment.report(3, 2)
-        self.assertEqual(alignment.rotation, 0)
+        # Once partition 0 has reported twice more without it, partition 1 no longer counts.
+        self.assertTrue(alignment.report(0, 1))
+        self.assertEqual(alignment.rotation, 1)
 
     def test_other_group_gives_no_offset(self):
         alignment = Alignment()
@@ -430,6 +513,47 @@ class AlignmentTest(unittest.TestCase):
                             break
             self.assertEqual(top.alignment.rotation, start)
             self.assertEqual(top.alignment.alarm != 0, start != 0)
+
+    def test_input_window_after_last_clear(self):
+        top = FxmTop()
+        top.provision(0x1)
+        blocks = [(lane << 2) | 0x2 for lane in range(8)]
+        top.cycle(blocks, 0xFF)
+        top.provision(0x0)
+        for _ in range(4201):
+            self.assertEqual(sum(len(lane) for lane in top.cycle(blocks, 0xFF)), 8)
+        self.assertEqual(sum(len(lane) for lane in top.cycle(blocks, 0xFF)), 0)
+
+    def test_set_in_window_keeps_phase(self):
+        top = FxmTop()
+        top.provision(0x1)
+        blocks = [(lane << 2) | 0x2 for lane in range(3)]
+        top.cycle(blocks, 0x7)
+        top.alignment.report(1, 2)
+        top.provision(0x0)
+        top.cycle(blocks, 0x7)
+        top.provision(0x2)
+        self.assertEqual(top.deinterleaver.phase, 2)
+        self.assertEqual(len(top.alignment.history[1]), 1)
+
+    def test_reopening_clears_phase_and_reports(self):
+        top = FxmTop()
+        top.provision(0x1)
+        top.cycle([(lane << 2) | 0x2 for lane in range(3)], 0x7)
+        top.alignment.report(0, 0)
+        top.alignment.report(2, 3)
+        top.alignment.report(2, 3)
+        self.assertEqual(top.alignment.rotation, 1)
+        top.alignment.report(1, 1)
+        top.provision(0x0)
+        while top.input_open():
+            top.cycle([0] * 8, 0)
+        top.provision(0x1)
+        self.assertEqual(top.deinterleaver.phase, 0)
+        self.assertEqual(top.alignment.confirmed, [False] * 4)
+        self.assertEqual(top.alignment.history, [[] for _ in range(4)])
+        self.assertEqual(top.alignment.rotation, 1)
+        self.assertEqual(top.alignment.restarts, 1)
 
     @staticmethod
     def interleaved(streams, start):
