@@ -2354,6 +2354,34 @@ module vole_fxm_tb;
       fail($sformatf("odu0 frame from cycle %0d after the last clear: %0d replacement blocks of %0d",
                      frame_start_cycle[0], frame_replacement[0], frame_count[0]));
     reg_expect(ADDR_PROVISIONED, 0, "PROVISIONED after the last clear");
+
+    // the longest drain: 4095-cycle frames and the last clear again early in a frame
+    stop_phy();
+    wait_cycles(GATE_CLOSED_AFTER);
+    reg_read_word(ADDR_ALIGN_STATUS, data);
+    part_write(0, NOMINAL_COUNT, 6398);
+    part_write(0, FRAME_CYCLES, 4095);
+    part_write(0, CTRL, 1);
+    wait_cycles(16);
+    start_phy(int'(data[5:4]), LOAD_FULL, 1'b0);
+    mark_reference();
+    wait_confirmed(4'h1, 64 * 8, "4095-cycle frames", data);
+    wait_cycles(600);
+    start = frame_start_cycle[0];
+    while (frame_start_cycle[0] == start)
+      wait_cycles(1);
+    start = replacement_blocks[0];
+    wait_cycles(4095 - 12);
+    if (replacement_blocks[0] != start)
+      fail($sformatf("odu0 sent %0d replacement blocks in the 4095-cycle frame before the last clear",
+                     replacement_blocks[0] - start));
+    part_write(0, CTRL, 0);
+    $display("last clear acknowledged in frame cycle %0d of a 4095-cycle frame", cycle - frame_start_cycle[0]);
+    while (in_frame[0])
+      wait_cycles(1);
+    if (frame_replacement[0] != 0)
+      fail($sformatf("odu0 4095-cycle frame from cycle %0d after the last clear: %0d replacement blocks of %0d",
+                     frame_start_cycle[0], frame_replacement[0], frame_count[0]));
     stop_phy();
   endtask
 
