@@ -123,6 +123,19 @@ $(FXM_PART_BUILD)/route/route.odb: $(FXM_PART_BUILD)/route/global.odb $(FXM_PART
 	set -o pipefail; env $(FXM_PART_ENV) INPUT=$< OUTPUT=$@ \
 	  $(OPENROAD_TCL) $(FXM_PART_FLOW)/detail_route.tcl 2>&1 | tee $(@D)/route.log > /dev/null
 
+# ECO ON ROUTED PARASITICS
+# The repair at global route works on estimated parasitics. In run P15 the routed partition
+# missed setup by 4.9 ps (func, SS) and hold by 5.8 ps (FF) at sign-off, so the routed database
+# is extracted in a session of its own and repaired once more before the fill.
+.PHONY: fxm_part-eco
+fxm_part-eco: $(FXM_PART_BUILD)/route/eco.odb
+$(FXM_PART_BUILD)/route/eco.odb: $(FXM_PART_BUILD)/route/route.odb $(FXM_PART_COMMON) $(FXM_PART_FLOW)/eco.tcl \
+    flow/common/extract.tcl
+	set -o pipefail; env $(FXM_PART_ENV) INPUT=$< OUTPUT_DIR=$(@D)/eco_before \
+	  $(OPENROAD_TCL) flow/common/extract.tcl 2>&1 | tee $(@D)/eco_extract.log > /dev/null
+	set -o pipefail; env $(FXM_PART_ENV) INPUT=$< OUTPUT=$@ SPEF_DIR=$(@D)/eco_before \
+	  $(OPENROAD_TCL) $(FXM_PART_FLOW)/eco.tcl 2>&1 | tee $(@D)/eco.log > /dev/null
+
 .PHONY: fxm_part-final fxm_part-gds fxm_part-report fxm_part-views fxm_part-picture fxm_part-signoff
 
 FXM_PART_FINAL := $(FXM_PART_BUILD)/final
@@ -136,7 +149,7 @@ fxm_part-views: $(FXM_PART_VIEWS)/fxm_part.lef
 fxm_part-picture: runs/fxm_part_layout.png
 
 # FILL, ANTENNA CHECK, FINAL DATABASE, DEF AND NETLIST
-$(FXM_PART_FINAL)/final.odb: $(FXM_PART_BUILD)/route/route.odb $(FXM_PART_COMMON) flow/common/final.tcl
+$(FXM_PART_FINAL)/final.odb: $(FXM_PART_BUILD)/route/eco.odb $(FXM_PART_COMMON) flow/common/final.tcl
 	mkdir -p $(@D)
 	set -o pipefail; env $(FXM_PART_ENV) INPUT=$< OUTPUT_DIR=$(@D) \
 	  $(OPENROAD_TCL) flow/common/final.tcl 2>&1 | tee $(@D)/final.log > /dev/null
