@@ -74,7 +74,7 @@ code  block
 ====  ===============================================
 0     payload block of the instance
 1     overhead block other than the marker
-2     overhead marker (first block of an overhead frame)
+2     block at a block-0 position, the overhead marker
 3     replacement block
 ====  ===============================================
 
