@@ -1,3 +1,7 @@
+# The SDC is read as sign-off's functional mode reads it, with the scan enable and test mode
+# held off, so that the port budgets count from the register that sign-off chooses. With both
+# free, as in the rest of the flow, run P15's reference sat about 8 ps away from sign-off's.
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/setup.tcl
 set report_dir [file dirname $::env(OUTPUT)]
@@ -23,16 +27,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup is repaired with the scan enable and test mode held off, as sign-off's functional mode
-# holds them, and hold with both free, so that shift paths are repaired too. The hold margin
-# of 8 ps covers the step from these parasitics to the route that follows.
+# Both corners are loaded here, while sign-off reads one at a time and may take another
+# reference register at each, so the margins cover that step as well as the route below.
 global_route -start_incremental
-set enables [get_ports {scan_en test_mode}]
-set_case_analysis 0 $enables
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_case_analysis $enables
-repair_timing -hold -hold_margin 8 -setup_margin 0
+repair_timing -setup -setup_margin 8 -repair_tns 100
+repair_timing -hold -hold_margin 12 -setup_margin 0
 
 # LEGALIZATION
 # Only new and resized cells move.
