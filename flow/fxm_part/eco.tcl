@@ -29,10 +29,70 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Both corners are loaded here, while sign-off reads one at a time and may take another
 # reference register at each, so the margins cover that step as well as the route below.
+set setup_margin 8
+set hold_margin 12
 global_route -start_incremental
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 8 -repair_tns 100
-repair_timing -hold -hold_margin 12 -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# LOAD SPLIT AT OUTPUT PORTS
+# A register that ends a scan chain drives its output buffer and its functional loads from one
+# QN pin, which the setup repair does not split (RSZ-0075 in run P15). Where such a port path
+# is short of the margin, the functional loads move behind a buffer of their own.
+set split_cell BUFx4_ASAP7_75t_R
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  set end [get_property $path endpoint]
+  if { ![$end is_top_level_port] } {
+    continue
+  }
+  set port_driver [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $end]] \
+    -filter "direction == output"]
+  if { [llength $port_driver] != 1 } {
+    continue
+  }
+  set buffer_input [get_pins -of_objects [get_cells -of_objects $port_driver] -filter "direction == input"]
+  set feed [get_nets -of_objects $buffer_input]
+  set others {}
+  foreach load [get_pins -of_objects $feed -filter "direction == input"] {
+    if { [get_full_name $load] ne [get_full_name $buffer_input] } {
+      lappend others $load
+    }
+  }
+  if { [llength $others] } {
+    puts "ECO load split at [get_full_name $end]: [llength $others] loads of [get_full_name $feed]"
+    insert_buffer -buffer_cell $split_cell -net [get_full_name $feed] -load_pins $others \
+      -buffer_name eco_split -net_name eco_split_net
+  }
+}
+
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+# LEFTOVER HOLD
+# The hold repair can leave an endpoint short of its margin (RSZ-0064 in run P15, on scan_in
+# paths to SI pins), which a delay cell in front of the endpoint pin mends where the endpoint's
+# setup slack can pay for it (about 25 ps at SS in P15, while sign-off reads these input paths about 8 ps better than this session).
+set delay_cell HB1xp67_ASAP7_75t_R
+set delay_cost 20
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set end [get_property $path endpoint]
+    if { ![$end is_top_level_port] && [get_property $end slack_max] > $delay_cost } {
+      lappend short $end
+    }
+  }
+  if { ![llength $short] } {
+    break
+  }
+  puts "ECO delay cells, round $round: [llength $short] endpoints"
+  foreach end $short {
+    insert_buffer -buffer_cell $delay_cell -load_pins $end -buffer_name eco_hold -net_name eco_hold_net
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # LEGALIZATION
 # Only new and resized cells move.
