@@ -133,7 +133,7 @@ $(FXM_PART_BUILD)/route/eco.odb: $(FXM_PART_BUILD)/route/route.odb $(FXM_PART_CO
     flow/common/extract.tcl
 	set -o pipefail; env $(FXM_PART_ENV) INPUT=$< OUTPUT_DIR=$(@D)/eco_before \
 	  $(OPENROAD_TCL) flow/common/extract.tcl 2>&1 | tee $(@D)/eco_extract.log > /dev/null
-	set -o pipefail; env $(FXM_PART_ENV) INPUT=$< OUTPUT=$@ SPEF_DIR=$(@D)/eco_before \
+	set -o pipefail; env $(FXM_PART_ENV) INPUT=$< OUTPUT=$@ SPEF_DIR=$(@D)/eco_before ROUTE_THREADS=$(THREADS) \
 	  $(OPENROAD_TCL) $(FXM_PART_FLOW)/eco.tcl 2>&1 | tee $(@D)/eco.log > /dev/null
 
 .PHONY: fxm_part-final fxm_part-gds fxm_part-report fxm_part-views fxm_part-picture fxm_part-signoff

@@ -70,26 +70,23 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # LEFTOVER HOLD
 # The hold repair can leave an endpoint short of its margin (RSZ-0064 in run P15, on scan_in
-# paths to SI pins), which a delay cell in front of the endpoint pin mends where the endpoint's
-# setup slack can pay for it (about 25 ps at SS in P15, while sign-off reads these input paths about 8 ps better than this session).
-set delay_cell HB1xp67_ASAP7_75t_R
+# paths to SI pins), which one buffer in front of the endpoint pin mends where the endpoint's
+# setup slack can pay for it. A BUFx2 costs about 26 ps at SS there, and sign-off reads these
+# input paths about 8 ps better than this session. The kit's HB1 delay cell cost 62 ps at SS
+# (run P16), more than any of them had.
+set delay_cell BUFx2_ASAP7_75t_R
 set delay_cost 20
-for {set round 0} {$round < 3} {incr round} {
-  set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-      -slack_max $hold_margin] {
-    set end [get_property $path endpoint]
-    if { ![$end is_top_level_port] && [get_property $end slack_max] > $delay_cost } {
-      lappend short $end
-    }
+set short {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+  set end [get_property $path endpoint]
+  if { ![$end is_top_level_port] && [get_property $end slack_max] > $delay_cost } {
+    lappend short $end
   }
-  if { ![llength $short] } {
-    break
-  }
-  puts "ECO delay cells, round $round: [llength $short] endpoints"
-  foreach end $short {
-    insert_buffer -buffer_cell $delay_cell -load_pins $end -buffer_name eco_hold -net_name eco_hold_net
-  }
+}
+puts "ECO delay buffers: [llength $short] endpoints"
+foreach end $short {
+  insert_buffer -buffer_cell $delay_cell -load_pins $end -buffer_name eco_hold -net_name eco_hold_net
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -134,6 +131,7 @@ foreach net [$block getNets] {
     }
   }
 }
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1
 
 write_db $::env(OUTPUT)
