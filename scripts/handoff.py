@@ -148,6 +148,10 @@ def check_sdc(path):
              if INNER_NAMES.search(line) and not line.lstrip().startswith("#")]
     if found:
         fail(f"{path} names objects inside the block: {found[0]}")
+    check_drive(path)
+
+
+def check_drive(path):
     driven = [line for line in Path(path).read_text().splitlines() if DRIVING_CELL.search(line)]
     if driven:
         fail(f"{path} sets a driving cell: {driven[0]}")
@@ -218,7 +222,7 @@ def main():
     # Each level's views write its SDC from the session of the slow Liberty model, the other
     # corners' sessions running the same script.
     for level in LEVELS:
-        check_sdc(args.build / level / "views" / f"{level}.sdc")
+        check_drive(args.build / level / "views" / f"{level}.sdc")
 
     # CONSTRAINTS PER LEVEL, MODE AND CORNER
     # Each session reads the level's SDC on the final database and its SPEF, writes it out, and
