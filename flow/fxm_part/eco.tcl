@@ -32,16 +32,24 @@ foreach inst [$block getInsts] {
 set setup_margin 8
 set hold_margin 12
 global_route -start_incremental
+
+# The enables are freed for the slew repair, since with them held the scan enable's net has no
+# slew; in run P17 its SE pins reached 360 ps at SS after the route.
+set enables [get_ports {scan_en test_mode}]
+unset_case_analysis $enables
 repair_design -slew_margin 20
+set_case_analysis 0 $enables
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # LOAD SPLIT AT OUTPUT PORTS
 # A register that ends a scan chain drives its output buffer and its functional loads from one
 # QN pin, which the setup repair does not split (RSZ-0075 in run P15). Where such a port path
-# is short of the margin, the functional loads move behind a buffer of their own.
+# is short of its margin, the functional loads move behind a buffer of their own. Sign-off read
+# these output paths about 9 ps worse than this session in runs P15 and P17, hence the margin.
 set split_cell BUFx4_ASAP7_75t_R
+set split_margin 20
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -slack_max $setup_margin] {
+    -slack_max $split_margin] {
   set end [get_property $path endpoint]
   if { ![$end is_top_level_port] } {
     continue
@@ -70,23 +78,35 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # LEFTOVER HOLD
 # The hold repair can leave an endpoint short of its margin (RSZ-0064 in run P15, on scan_in
-# paths to SI pins), which one buffer in front of the endpoint pin mends where the endpoint's
-# setup slack can pay for it. A BUFx2 costs about 26 ps at SS there, and sign-off reads these
-# input paths about 8 ps better than this session. The kit's HB1 delay cell cost 62 ps at SS
-# (run P16), more than any of them had.
+# paths to SI pins). One buffer goes in at the first load pin after the path's startpoint,
+# where the slew is sharp, if the endpoint's setup slack can pay for it. At the endpoint itself,
+# behind a long wire, a BUFx2 cost 63 ps at SS (run P17).
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_cost 20
-set short {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+set delayed {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
     -slack_max $hold_margin] {
-  set end [get_property $path endpoint]
-  if { ![$end is_top_level_port] && [get_property $end slack_max] > $delay_cost } {
-    lappend short $end
+  set end [get_property $path_end endpoint]
+  if { [$end is_top_level_port] || [get_property $end slack_max] <= $delay_cost } {
+    continue
+  }
+  set pins [lreverse [[$path_end path] pins]]
+  set start [lindex $pins 0]
+  set start_inst [expr {[$start is_top_level_port] ? "" : [get_full_name [$start instance]]}]
+  foreach pin [lrange $pins 1 end] {
+    if { [get_property $pin direction] eq "input" && ![$pin is_top_level_port]
+         && [get_full_name [$pin instance]] ne $start_inst } {
+      if { [get_full_name $pin] ni $delayed } {
+        lappend delayed [get_full_name $pin]
+      }
+      break
+    }
   }
 }
-puts "ECO delay buffers: [llength $short] endpoints"
-foreach end $short {
-  insert_buffer -buffer_cell $delay_cell -load_pins $end -buffer_name eco_hold -net_name eco_hold_net
+puts "ECO delay buffers: [llength $delayed] pins"
+foreach name $delayed {
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -buffer_name eco_hold \
+    -net_name eco_hold_net
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
