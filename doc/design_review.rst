@@ -126,13 +126,16 @@ the column says so.
        instances for at least one overhead frame (``8 x 20461`` blocks, 105 us). A far end that
        numbers one instance wrongly for good restarts them forever.
      - high
-     - The common-offset rule. The top rotates only when one non-zero offset is common to every
-       partition that has reported since the latest restart, seen twice in a row. Any other
-       mismatch sets that partition's bit in ``ALIGN_ALARM`` alone.
+     - The rotation rule of "Vole-FXM interface", section "Alignment at the top". A candidate's
+       last two reports share one non-zero offset, and among the partitions that have reported
+       within its latest overhead frame at most one disagrees. Any other mismatch sets that
+       partition's bit in ``ALIGN_ALARM`` alone.
      - ``vole_fxm_tb +test=slip``: one marker with a wrong instance number in mid-traffic, a
        marker whose upper bits disagree, and single reports at each offset. No ``in_restart``,
-       the alarm bit set, and the other instances' blocks uninterrupted. No run keeps one
-       instance numbered wrongly for good.
+       the alarm bit set, and the other instances' blocks uninterrupted.
+       ``vole_fxm_tb +test=reports``: one instance numbered wrongly for good (0x83, and a
+       duplicated number), one rotation, the three healthy partitions confirmed and the faulty
+       one's alarm bit set.
    * - C2
      - After reset three starts in four are misaligned. With an offset of one, ``u_part0`` locks
        to instance 1, its fill reaches 512 in about 330 cycles, and ``odu0`` carries instance 1

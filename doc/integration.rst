@@ -42,8 +42,10 @@ Every port delay counts from the mean clock arrival at the block's registers, no
 pin ("Vole-FXM specification", section "Port budgets"). The PHY must therefore launch on a clock
 that arrives at its registers this much after the ``core_clk`` pin of the block, and the framer
 must capture on a clock aligned to the same arrival. The register port counts from the mean
-``reg_clk`` arrival in the same way. These are the means over the top's registers that the
-hand-off SDC counts from:
+``reg_clk`` arrival in the same way. These arrivals count from an ideal edge at the clock pin,
+with no driving cell, as the hand-off views do. The table gives the means over the top's
+registers of run T17, which were read with the SDC's BUFx4 driving cell on the pin and
+describe the RTL before the alignment and gate mends; a run of this RTL states them again:
 
 .. list-table::
    :header-rows: 1

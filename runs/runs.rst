@@ -48,6 +48,11 @@ P14    fxm_part  clean run, GDS, SIGNOFF PASS [25]_     +1.8      0         +4.0
 T17    vole_fxm  clean run, SIGNOFF PASS [25]_          +6.0      0         +7.2       0         0        3,344
 E11    vole_fxm  trunk allowance, global route [26]_    +65.6     0         +3.0       0         --       --
 E12    vole_fxm  trunk spacing rule, route [27]_        +24.1     --        -0.3       0         0        --
+P15    fxm_part  repaired RTL, sign-off FAIL [28]_      -4.9      --        -5.8       0         0        --
+P16    fxm_part  routed ECO, HB1 at SI pins [29]_       -26.3     --        +6.6       --        0        --
+P17    fxm_part  routed ECO, BUFx2 at SI pins [29]_     -20.2     --        +5.7       --        0        --
+P18    fxm_part  routed ECO, sign-off FAIL [30]_        +6.6      0         +6.4       0         0        1,638
+T18    vole_fxm  repaired RTL, on P18 [31]_             --        --        --         --        --       --
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -119,6 +124,18 @@ E12    vole_fxm  trunk spacing rule, route [27]_        +24.1     --        -0.3
 .. [27] E11's tree with a double-spacing rule on the trunk nets, global and detailed route at four
    threads, outside make; slack and hold are read on the extracted routed database before any ECO
    (runs/closure.rst)
+.. [28] ``make fxm_part-views fxm_part-report fxm_part-picture THREADS=8`` of 4a328f6 (the
+   overhead-lock mends) in a clean clone with an empty build folder; slack and hold are
+   sign-off's, read in the first minutes of the ``make signoff`` that was then stopped; the
+   flow's report read +2.9 and -1.6 ps (runs/closure.rst)
+.. [29] the partition's new ECO stage on P15's routed database, in the same build; P16 is the
+   flow's report after the route (not signed off), P17's slack is sign-off's timing check alone,
+   its hold the flow's report; both were replaced (runs/closure.rst)
+.. [30] the ECO stage of 3b25e18 on P15's routed database, then ``make signoff THREADS=8
+   RUN=T18 SIGNOFF_ARGS=--record`` of 3b25e18 in the same build; sign-off meets setup and hold
+   and fails the drop (0.615%), the clock slew (82.2 ps at TT) and the scan enable's slew
+   (322.8 ps at FF) (runs/closure.rst)
+.. [31] the top of that ``make signoff``, on P18's views (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
@@ -133,5 +150,6 @@ Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Pla
 (T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
 ECO and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO
 route and the clean run" (P7 to P13, T11 to T16, E4 to E10), "Clean run T17: the trunk allowance
-at its routed figure, and flat timing's port references" (P14, T17, E11, E12), "Hold buffers and long nets" (P4, T10), "Testbench and
+at its routed figure, and flat timing's port references" (P14, T17, E11, E12), "Repair run
+T18: functional mends, the partition's routed ECO and the hand-off reference" (P15 to P19, T18), "Hold buffers and long nets" (P4, T10), "Testbench and
 model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10 and T13).

@@ -11,19 +11,25 @@ The block is 164.544 x 329.13 um and the partition 130.896 x 62.640 um, as
 
 ![vole_fxm, routed (run T17)](runs/vole_fxm_overview.png)
 
-The figures below come from the clean run T17: `make fxm_part-views fxm_part-report
-fxm_part-picture THREADS=8` of commit bb5c8dd in a fresh clone with an empty build folder, then,
-in the same build after the clone was moved to commit 9a0f28b (no partition input differs, so
-make kept the partition's stages), `make signoff THREADS=8 RUN=T17 SIGNOFF_ARGS=--record`: run P14
-for the partition and run T17 for the top with its four partition copies, 4 h 55 min in all. The
-sign-off command gives SIGNOFF PASS for `fxm_part` with 28 checks passed and for `vole_fxm` with
-29, and `runs/signoff.csv` holds that run's figures. Every project check passed in it but the
-clock report, which failed on a fault of 9a0f28b in its own script (it looked for the reference
-register where the new flat sessions no longer record it), with skew 80.5 ps at SS and 84.8 ps at
-FF inside the limit. The script was mended in 5f6382e, and `make clock-report latency-table
-RUN=T17` then passed on T17's build. So the design is not yet signed off by one uninterrupted
-`make signoff`; issue 9 stays open for that run ("Clean run T17: the trunk allowance at its
-routed figure, and flat timing's port references" in `runs/closure.rst`).
+The RTL on this commit is not signed off. The alignment, overhead lock, PHY input gate and
+register bridge were mended after the last signed-off run (commit 53a8989 and earlier), and the
+top's hand-off views are now written without a port driving cell. The first layout of the
+mended RTL is P18 for the partition and T18 for the top, from `make signoff THREADS=8 RUN=T18
+SIGNOFF_ARGS=--record` of commit 3b25e18 after the partition's stages in the same build. P18 meets
+setup (+6.6 ps) and hold (+6.4 ps) at sign-off, and fails three checks: static IR drop 0.615% at
+VDD (limit 0.5%), clock slew 82.2 ps at TT on 19 register clock pins (limit 60 ps), and the scan
+enable's slew, 322.8 ps at FF on 11 SE pins (limit 320 ps). T18 had not finished its layout when
+this commit was made ("Repair run T18: functional mends, the partition's routed ECO and the
+hand-off reference" in `runs/closure.rst`).
+
+The table gives the last run that signed off, T17 of the RTL before the mends: `make
+fxm_part-views fxm_part-report fxm_part-picture THREADS=8` of commit bb5c8dd in a fresh clone with
+an empty build folder, then, in the same build at commit 9a0f28b, `make signoff THREADS=8
+RUN=T17 SIGNOFF_ARGS=--record` (runs P14 and T17, 4 h 55 min). The sign-off command gave SIGNOFF
+PASS for `fxm_part` with 28 checks passed and for `vole_fxm` with 29. Every project check passed
+in it but the clock report, which failed on a fault in its own script, mended in 5f6382e and run
+again on T17's build. Its figures describe that RTL, not this commit's. `runs/signoff.csv` holds
+T17's sign-off figures.
 `runs/runs.rst` lists every run, and `runs/history.rst` the figures of the earlier runs.
 
 ## Targets and results
@@ -37,7 +43,7 @@ routed figure, and flat timing's port references" in `runs/closure.rst`).
 | skew across both levels | at most 100 ps | 80.5 ps at SS, 84.8 ps at FF | T17, `make clock-report` (mended script, run again on T17's build) |
 | hold buffers | under 10% of cell area | 7.27% of both levels | T17, `make clock-report` |
 | idle to full standard-cell power | at most 15% | partition 10.40%, top with partitions 11.34%, clock trees included | P14, T17, `make power-ratio` |
-| SLVT share | at most 35% | 6.0% partition, 4.2% top (994 of 23,443; routed, by cell count) | P14, T17 |
+| SLVT share | at most 35% | partition 7.3% (932 of 12,685 standard cells), `scripts/vt_share.tcl` on the final database; top not yet measured by it (T17's flow report: partition 6.0%, top 4.2%) | P18, `make vt-share` |
 | IR drop, partition and top | 0.5% and 2.5% (estimates) | partition 0.499% VDD, 0.359% VSS, top 1.11% VDD, 0.90% VSS (estimates) | P14, T17 |
 | partition utilization at the start | 54% | 53.97% (cells and macros over core), free-row density 39.4% | P14 floorplan |
 | die area | at most 8,200 and 54,160 um2 | 8,199.3 and 54,156.4 um2 | P14, T17 |
@@ -52,14 +58,33 @@ routed figure, and flat timing's port references" in `runs/closure.rst`).
 
 ## Closed and open
 
-Closed on T17: sign-off of the partition and of the top, flat timing in both modes, insertion
-delay, skew, hold buffers, SLVT share, IR drop, partition utilization at the start, die area,
-workload throughput, mutants, coverage, scan shift, idle-to-full power, the four-state run, the
-hand-off views and the chip-level timing of the edges. In T17's `make signoff` the clock report
-failed on its own script's fault (commit 9a0f28b), so make did not build `latency-table`; the
-mended script (5f6382e) and `make latency-table` then ran on T17's build, and
-`doc/clock_latency.rst` and `doc/partition_budgets.rst` hold T17's tables. Open: one whole
-`make signoff` of the current commit from an empty build folder, with no check failing.
+Closed on T17, for the RTL before the mends: sign-off of the partition and of the top, flat
+timing in both modes, insertion delay, skew, hold buffers, SLVT share, IR drop, partition
+utilization at the start, die area, workload throughput, mutants, coverage, scan shift,
+idle-to-full power, the four-state run, the hand-off views and the chip-level timing of the
+edges.
+
+On this commit:
+
+- The RTL mends of the alignment (the rotation rule and which reports count), the overhead lock
+  (only markers are sent at block 0, and a lane-1 marker behind a fall to HUNT starts the count),
+  the PHY input gate (a 4,200-cycle drain window after the last clear) and the register bridge
+  (`reg_ack` low from the assertion of `reg_rst_n`), each with a test in the project's
+  testbenches that fails on the RTL before the mend. Both benches pass with coverage and mutants
+  (partition 29 of 30 and 19 of 20 control, top 29 of 30 and 17 of 20 control), in the sign-off
+  command's function checks of P18 and in CI.
+- The top's timing views and hand-off are written without a port driving cell, and the
+  port-register latency stated to the chip team counts from the same ideal edge at each clock
+  pin (`doc/integration.rst`). The hand-off refuses a view or hand-off SDC that sets a driving
+  cell.
+- `make signoff` runs the SLVT share check on each level's final database (`make vt-share`).
+- The partition flow has an ECO stage on the routed database.
+
+Open: a layout of this RTL that passes sign-off at both levels, and one whole `make signoff` of
+one commit from an empty build folder with no check failing. P18 fails the three checks above,
+which stand as rows in `signoff/pending`. The top T18 had not finished; its sign-off, flat
+timing, clock report and the other project checks have not run on the mended RTL, nor has
+`vt-share` on the top or `integration-timing` with the ideal-edge latency.
 
 Open items stand in `signoff/pending`:
 
@@ -87,9 +112,11 @@ Known weaknesses, from the run records in `runs/`:
   so the partition pins' clock arrivals move after the trunk was balanced (by up to 16 ps in
   T14, 10.3 ps in T16 and 1.9 ps in T17). The four pins arrive 19.4 ps apart in T17 (270.5 to
   290.0 ps at SS after the ECO).
-- Hold at FF: +7.2 ps in the top's sign-off and in flat timing (an overhead SRAM's data input),
-  +4.0 ps in the partition's sign-off (a scan input), so the aim of +5 ps is met at the top and
-  across both levels, not inside the partition alone. The partition's flow is unchanged.
+- Hold at FF in T17: +7.2 ps in the top's sign-off and in flat timing (an overhead SRAM's data
+  input), +4.0 ps in P14's sign-off (a scan input). P18, with the partition's new ECO stage,
+  reads +6.4 ps. The ECO's session reads port paths about 8 ps apart from sign-off, because
+  sign-off takes the reference register of the port budgets at each corner alone; the ECO's
+  margins allow for that, and its leftover-hold buffers rely on it.
 - The worst data slew at the top is 269.2 ps at SS (`u_deinterleave.part_block[260]_reg/SI`),
   over the aim of 250 ps. Inside the partition, sign-off reads 287.9 ps at `place785/A`: an
   SDFHx1 scan flop drives a 53 um net of four loads (21.3 fF), which the partition's repair at
@@ -107,8 +134,11 @@ Known weaknesses, from the run records in `runs/`:
   ratio and the register port's request rule, which are assumed there. One survivor in the
   register bridge stays open, because the specification fixes neither the count nor the cycle
   of a transfer after a core reset ("Testbench and model findings").
-- No proof shows the justification step's restructured form equal to `acc + 2C - nP`, and no run
-  keeps one instance numbered wrongly for good ("Vole-FXM design review").
+- No proof shows the justification step's restructured form equal to `acc + 2C - nP`
+  ("Vole-FXM design review").
+- The alignment's promise holds when the present instances' numbers follow `ALIGN_EXPECT` in
+  all but one place. No test keeps a partition provisioned while its instance's markers stop
+  (the rule counts it out after two of a candidate's reports, as for an unprovisioned one).
 
 ## Release 1.0
 
