@@ -172,7 +172,7 @@ KLayout, Python 3.11 and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
                                 # both levels from the checkout to GDS and views, the sign-off command on
                                 # each (the partition's beside the top's layout), then flat timing, clock
                                 # report, scan shift, power ratio, four-state run, hand-off, chip-level edge
-                                # timing, latency and budget tables, hold buffers, three at a time
+                                # timing, latency and budget tables, hold buffers, SLVT share, three at a time
     make vole_fxm-eco-incremental THREADS=4
                                 # trial: the top's ECO with only the changed nets routed again, each try
                                 # of the route in a session of its own; the flow does not use it yet
