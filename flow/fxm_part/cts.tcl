@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -balance_levels
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 15 -balance_levels
 
 # ROOT AT THE CLOCK PIN
 # The builder puts the root buffer at the centre of the sinks, so the port's driver would
