@@ -52,7 +52,9 @@ P15    fxm_part  repaired RTL, sign-off FAIL [28]_      -4.9      --        -5.8
 P16    fxm_part  routed ECO, HB1 at SI pins [29]_       -26.3     --        +6.6       --        0        --
 P17    fxm_part  routed ECO, BUFx2 at SI pins [29]_     -20.2     --        +5.7       --        0        --
 P18    fxm_part  routed ECO, sign-off FAIL [30]_        +6.6      0         +6.4       0         0        1,638
-T18    vole_fxm  repaired RTL, on P18 [31]_             --        --        --         --        --       --
+T18    vole_fxm  on P18, sign-off FAIL (levels) [31]_   +17.5     0         +4.1       0         0        3,376
+P19    fxm_part  ECO with clock twins, trial [32]_      -7.1      --        -14.6      --        0        --
+P20    fxm_part  15 um tree clusters, sign-off [33]_    +3.6      0         +3.8       0         0        1,639
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -135,7 +137,15 @@ T18    vole_fxm  repaired RTL, on P18 [31]_             --        --        --  
    RUN=T18 SIGNOFF_ARGS=--record`` of 3b25e18 in the same build; sign-off meets setup and hold
    and fails the drop (0.615%), the clock slew (82.2 ps at TT) and the scan enable's slew
    (322.8 ps at FF) (runs/closure.rst)
-.. [31] the top of that ``make signoff``, on P18's views (runs/closure.rst)
+.. [31] the top of that ``make signoff``, on P18's views; its own checks all pass, ``levels``
+   fails on the partition's verdict; flat timing (transition), the clock report (skew 113.1 ps)
+   and integration-timing failed in the run, the last passing when run by hand afterwards
+   (runs/closure.rst)
+.. [32] P18's ECO with a twin buffer for each slow clock leaf, outside make at four threads;
+   slack and hold are sign-off's timing check; not committed (runs/closure.rst)
+.. [33] the tree of 7ccd3a9 with the ECO of 3b25e18, ``make fxm_part-views fxm_part-report
+   THREADS=4`` in a clone of its own, then the whole sign-off command: clock slew passes, drop
+   and scan enable slew fail (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid

@@ -9,7 +9,7 @@ partition holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7
 The block is 164.544 x 329.13 um and the partition 130.896 x 62.640 um, as
 `doc/specification.rst` derives.
 
-![vole_fxm, routed (run T17)](runs/vole_fxm_overview.png)
+![vole_fxm, routed (run T18, not signed off)](runs/vole_fxm_overview.png)
 
 The RTL on this commit is not signed off. The alignment, overhead lock, PHY input gate and
 register bridge were mended after the last signed-off run (commit 53a8989 and earlier), and the
@@ -18,9 +18,14 @@ mended RTL is P18 for the partition and T18 for the top, from `make signoff THRE
 SIGNOFF_ARGS=--record` of commit 3b25e18 after the partition's stages in the same build. P18 meets
 setup (+6.6 ps) and hold (+6.4 ps) at sign-off, and fails three checks: static IR drop 0.615% at
 VDD (limit 0.5%), clock slew 82.2 ps at TT on 19 register clock pins (limit 60 ps), and the scan
-enable's slew, 322.8 ps at FF on 11 SE pins (limit 320 ps). T18 had not finished its layout when
-this commit was made ("Repair run T18: functional mends, the partition's routed ECO and the
-hand-off reference" in `runs/closure.rst`).
+enable's slew, 322.8 ps at FF on 11 SE pins (limit 320 ps). T18 passes every check of the top's
+own (setup +40.3 ps func and +17.5 ps shift at SS, hold +4.1 ps at FF, IR 1.10%) and fails only
+`levels`, on the partition's verdict. Of the project checks, flat timing fails on the partitions'
+SE slew and the clock report on skew (113.1 ps at SS, limit 100 ps); the others pass. A trial
+partition P20 with a finer clock tree (committed in 7ccd3a9) passes the clock slew check and still
+fails the drop and the scan enable's slew. Records: "Repair run T18: functional mends, the
+partition's routed ECO and the hand-off reference" in `runs/closure.rst`, excerpts in
+`runs/T18_signoff.txt`.
 
 The table gives the last run that signed off, T17 of the RTL before the mends: `make
 fxm_part-views fxm_part-report fxm_part-picture THREADS=8` of commit bb5c8dd in a fresh clone with
@@ -43,7 +48,7 @@ T17's sign-off figures.
 | skew across both levels | at most 100 ps | 80.5 ps at SS, 84.8 ps at FF | T17, `make clock-report` (mended script, run again on T17's build) |
 | hold buffers | under 10% of cell area | 7.27% of both levels | T17, `make clock-report` |
 | idle to full standard-cell power | at most 15% | partition 10.40%, top with partitions 11.34%, clock trees included | P14, T17, `make power-ratio` |
-| SLVT share | at most 35% | partition 7.3% (932 of 12,685 standard cells), `scripts/vt_share.tcl` on the final database; top not yet measured by it (T17's flow report: partition 6.0%, top 4.2%) | P18, `make vt-share` |
+| SLVT share | at most 35% | partition 7.3% (932 of 12,685 standard cells), top 3.6% (841 of 23,600), on the mended RTL's layout (T17's flow report: partition 6.0%, top 4.2%) | P18, T18, `make vt-share` |
 | IR drop, partition and top | 0.5% and 2.5% (estimates) | partition 0.499% VDD, 0.359% VSS, top 1.11% VDD, 0.90% VSS (estimates) | P14, T17 |
 | partition utilization at the start | 54% | 53.97% (cells and macros over core), free-row density 39.4% | P14 floorplan |
 | die area | at most 8,200 and 54,160 um2 | 8,199.3 and 54,156.4 um2 | P14, T17 |
@@ -81,10 +86,11 @@ On this commit:
 - The partition flow has an ECO stage on the routed database.
 
 Open: a layout of this RTL that passes sign-off at both levels, and one whole `make signoff` of
-one commit from an empty build folder with no check failing. P18 fails the three checks above,
-which stand as rows in `signoff/pending`. The top T18 had not finished; its sign-off, flat
-timing, clock report and the other project checks have not run on the mended RTL, nor has
-`vt-share` on the top or `integration-timing` with the ideal-edge latency.
+one commit from an empty build folder with no check failing. The partition's static drop
+(0.615%) and scan enable slew stand as rows in `signoff/pending`. The skew across both levels on
+the mended RTL (113.1 ps in T18) is not met. The clock report's ideal-edge sessions run only when
+its first sessions pass, so `integration-timing` had no stated latency in the run; run by hand on
+T18's build it passed, with the stated latency equal to the hand-off SDC's count.
 
 Open items stand in `signoff/pending`:
 
