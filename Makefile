@@ -115,23 +115,20 @@ flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl handoff
 	grep -q 'names no reference register of vole_fxm in mode func at corner slow' $(FLAT)/no_reference/flat_timing.log
 
 clock-report: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl handoff
-	mkdir -p $(FLAT)
+	mkdir -p $(FLAT)/ideal
 	status=0; for corner in $(FLAT_CORNERS); do \
-	  rm -f $(FLAT)/clock_$$corner.rpt $(FLAT)/clock_latency_$$corner.txt $(FLAT)/clock_figures_$$corner.tsv; \
+	  rm -f $(FLAT)/clock_$$corner.rpt $(FLAT)/clock_latency_$$corner.txt $(FLAT)/clock_figures_$$corner.tsv \
+	    $(FLAT)/ideal/clock_$$corner.rpt $(FLAT)/ideal/clock_figures_$$corner.tsv; \
 	  env $(FLAT_ENV) $(FLAT_SPEF) $(CLOCK_LIMITS) PORT_CLOCKS="$(PORT_CLOCKS)" MODE=func CORNER=$$corner \
 	    sta -no_splash -exit scripts/clock_report.tcl > $(FLAT)/clock_report_$$corner.log 2>&1 || status=1; \
 	  cat $(FLAT)/clock_$$corner.rpt 2> /dev/null || tail -n 5 $(FLAT)/clock_report_$$corner.log; \
-	done; \
-	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_latency_$(corner).txt) > $(FLAT)/clock_latency.txt || status=1; \
-	exit $$status
-	mkdir -p $(FLAT)/ideal
-	status=0; for corner in $(FLAT_CORNERS); do \
-	  rm -f $(FLAT)/ideal/clock_$$corner.rpt $(FLAT)/ideal/clock_figures_$$corner.tsv; \
 	  env $(FLAT_ENV) $(FLAT_SPEF) $(CLOCK_LIMITS) PORT_CLOCKS="$(PORT_CLOCKS)" MODE=func CORNER=$$corner \
 	    IDEAL_CLOCK_PINS=1 REPORT_DIR=$(FLAT)/ideal sta -no_splash -exit scripts/clock_report.tcl \
 	    > $(FLAT)/ideal/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep '^mean' $(FLAT)/ideal/clock_figures_$$corner.tsv || status=1; \
-	done; exit $$status
+	done; \
+	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_latency_$(corner).txt) > $(FLAT)/clock_latency.txt || status=1; \
+	exit $$status
 
 # Both tables are committed. RUN names the run whose final databases the build folder holds.
 # Each generator must then refuse a copy of its input with one figure taken out.
