@@ -88,9 +88,10 @@ On this commit:
 Open: a layout of this RTL that passes sign-off at both levels, and one whole `make signoff` of
 one commit from an empty build folder with no check failing. The partition's static drop
 (0.615%) and scan enable slew stand as rows in `signoff/pending`. The skew across both levels on
-the mended RTL (113.1 ps in T18) is not met. The clock report's ideal-edge sessions run only when
-its first sessions pass, so `integration-timing` had no stated latency in the run; run by hand on
-T18's build it passed, with the stated latency equal to the hand-off SDC's count.
+the mended RTL (113.1 ps in T18) is not met. In T18's run the clock report's ideal-edge sessions
+followed its driven ones and did not run after their failure, so `integration-timing` had no
+stated latency; run by hand on T18's build it passed, with the stated latency equal to the
+hand-off SDC's count. Since dc3908f each corner runs both sessions.
 
 Open items stand in `signoff/pending`:
 
