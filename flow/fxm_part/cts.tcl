@@ -80,6 +80,40 @@ foreach inst [$block getInsts] {
 }
 puts "Gated leaf buffers: [llength $leaf_buffers]"
 
+# SRAM PIN BUFFERS BESIDE A SUPPLY STACK
+# A channel's rows between two SRAMs can end just short of a strap, so that its rails are fed
+# by one stack of vias at one end. In runs P18 and P20 the pin buffer of bank 1 stood at the
+# other end of such rails and read 0.615% of static drop (limit 0.5%). Each pin buffer
+# therefore goes beside the core grid's VDD stack (an M2 to M3 via) nearest to its pins.
+proc supply_stack_x { block x y dbu } {
+  set best $x
+  set best_distance [expr {5.0 * $dbu}]
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        continue
+      }
+      set via [$box getTechVia]
+      if { $via eq "NULL" } {
+        set via [$box getBlockVia]
+      }
+      if { [[$via getBottomLayer] getName] ne "M2" } {
+        continue
+      }
+      set via_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set via_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if { abs($via_y - $y) > 1.5 * $dbu } {
+        continue
+      }
+      if { abs($via_x - $x) < $best_distance } {
+        set best_distance [expr {abs($via_x - $x)}]
+        set best $via_x
+      }
+    }
+  }
+  return $best
+}
+
 set pairs [dict create]
 foreach {iterm net} $sram_clock_pins {
   regexp {g_bank\\?\[(\d+)\\?\]} [[$iterm getInst] getName] -> bank
@@ -114,8 +148,12 @@ dict for {bank iterms} $pairs {
     $iterm connect $feed
   }
   set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/$macro_clock_pin}]
+  set pins_y [expr {$y - $dbu}]
+  set pins_x [supply_stack_x $block $x $pins_y $dbu]
+  puts [format "Bank %s: SRAM pin buffer at x %.3f um, beside the supply stack (pins' mean x %.3f um)" \
+    $bank [expr {double($pins_x) / $dbu}] [expr {double($x) / $dbu}]]
   insert_buffer -buffer_cell $pins_buffer -net [$feed getName] -load_pins $pins \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]] \
+    -location [list [expr {double($pins_x) / $dbu}] [expr {double($pins_y) / $dbu}]] \
     -buffer_name clkbuf_sram_pins_$bank -net_name clknet_sram_pins_$bank
   set pins_inst [get_cells clkbuf_sram_pins_$bank*]
   insert_buffer -buffer_cell $mouth_buffer -net [$feed getName] -load_pins [get_pins -of_objects $pins_inst -filter "direction==input"] \

@@ -37,6 +37,68 @@ global_route -start_incremental
 # slew; in run P17 its SE pins reached 360 ps at SS after the route.
 set enables [get_ports {scan_en test_mode}]
 unset_case_analysis $enables
+
+# SCAN ENABLE LOADS IN CLUSTERS
+# The scan enable's tree, buffered on estimated wires, had nets of up to 62 SE pins spread
+# over 20 um; routed, the farthest pins read 357.8 ps of slew at FF in run P20 (limit 320).
+# Each net of the tree with more than 24 loads has its loads halved along the wider side
+# until no group has more than 24, and each group gets a buffer of its own at its centre.
+set cluster_cell BUFx4f_ASAP7_75t_R
+set cluster_loads 24
+proc pin_xy { pin } {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $x $y]
+}
+proc load_groups { pins limit } {
+  if { [llength $pins] <= $limit } {
+    return [list $pins]
+  }
+  set points [lmap pin $pins {list $pin {*}[pin_xy $pin]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [load_groups [lrange $sorted $half end] $limit]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set pending [list [get_nets scan_en]]
+set tree_nets 0
+set cluster_buffers 0
+while { [llength $pending] } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  incr tree_nets
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  foreach load $loads {
+    set cell [get_cells -of_objects $load]
+    set lib_cell [$cell liberty_cell]
+    if { [$lib_cell is_buffer] || [$lib_cell is_inverter] } {
+      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  if { [llength $loads] <= $cluster_loads } {
+    continue
+  }
+  foreach group [load_groups $loads $cluster_loads] {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [pin_xy $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {double($sum_x) / [llength $group] / $dbu}] \
+      [expr {double($sum_y) / [llength $group] / $dbu}]]
+    insert_buffer -buffer_cell $cluster_cell -net [get_full_name $net] -load_pins $group \
+      -location $centre -buffer_name eco_se -net_name eco_se_net
+    incr cluster_buffers
+  }
+}
+puts "ECO scan enable tree: $tree_nets nets, $cluster_buffers cluster buffers"
 repair_design -slew_margin 20
 set_case_analysis 0 $enables
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -123,6 +123,125 @@ foreach net [$block getNets] {
 }
 puts "Leaf buffers moved beside their registers: $moved"
 
+# STRAY REGISTERS ON A LEAF OF THEIR OWN
+# The builder can hang a register that lies far from its leaf group on a leaf of its own, which
+# the wire repair then drives through a chain of repeaters. In run T18 one register of a gated
+# group (u_oh_store2.link_data[44]_reg) stood 210 um from its leaf, behind three repeaters, and
+# was clocked 24 ps after every other register of the top (594.9 ps at SS), which set the skew
+# across both levels (113.1 ps, limit 100). Such a register moves to the nearest net of its own
+# tree (the same clock gate, or none) that already drives registers, and the repeaters that then
+# drive nothing are removed.
+proc clock_gate_of { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return port
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc register_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && [$master isSequential]
+         && ![string match ICG* [$master getName]] } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc input_sinks { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+proc distance { a b } {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set stray_reach [expr {int(60.0 * $dbu)}]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  if { [llength [register_sinks $net]] >= 2 } {
+    lappend leaf_nets [list $net [[$driver getInst] getLocation] [clock_gate_of $net]]
+  }
+}
+set strays 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    # The chain of repeaters that drives this register alone
+    set net [$iterm getNet]
+    set point [$inst getLocation]
+    set length 0
+    set chain {}
+    while { [input_sinks $net] == 1 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set buffer [$driver getInst]
+      incr length [distance $point [$buffer getLocation]]
+      set point [$buffer getLocation]
+      lappend chain $buffer
+      set net [[$buffer findITerm A] getNet]
+    }
+    if { $length <= $stray_reach } {
+      continue
+    }
+    set gate [clock_gate_of [$iterm getNet]]
+    set nearest {}
+    set best 1e18
+    foreach leaf $leaf_nets {
+      lassign $leaf leaf_net leaf_point leaf_gate
+      if { $leaf_gate eq $gate && [distance [$inst getLocation] $leaf_point] < $best } {
+        set best [distance [$inst getLocation] $leaf_point]
+        set nearest $leaf_net
+      }
+    }
+    if { $nearest eq "" || $best >= $length / 2 } {
+      continue
+    }
+    puts [format "Stray register %s: %.1f um of repeater chain, moved to %s %.1f um away" \
+      [$inst getName] [expr {double($length) / $dbu}] [$nearest getName] [expr {double($best) / $dbu}]]
+    $iterm disconnect
+    $iterm connect $nearest
+    foreach buffer $chain {
+      set output [[$buffer findITerm Y] getNet]
+      if { [input_sinks $output] > 0 } {
+        break
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    incr strays
+  }
+}
+puts "Stray registers moved to a nearer leaf: $strays"
+
 # PARTITION TRUNK
 # The four partition pins stand one copy pitch apart on the partitions' west edges. A buffer
 # at the clock pin drives a binary trunk up the west strip: a centre buffer midway between the
