@@ -33,7 +33,9 @@ the column says so.
        offsets, after provisioning and running through reset release, and the input gate closed
        and reopened. ``+test=slip`` and ``+test=slip +seed=3``: a pad block that fails the match
        in mid-traffic. Each checks that ``u_partI`` carries instance I within the realignment
-       time.
+       time. ``+test=reports``: a block of instance 3 lost while partition 3 is unprovisioned,
+       and while it stays provisioned and its instance sends no markers. Partitions 0 to 2 carry
+       their own instances again after one rotation, and partition 3 stays unconfirmed.
    * - R2
      - The provisioned bits reset to 0 close each root gate, so the gated flops never see
        ``core_rst_n`` and ``odu_valid`` and ``oh_valid`` keep their power-up values.

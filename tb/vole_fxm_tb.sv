@@ -206,6 +206,7 @@ module vole_fxm_tb;
   int          lookalike_count [4];          // markers still to be replaced by a look-alike
   logic [1:0]  lookalike_header [4];
   logic [7:0]  lookalike_number [4];
+  bit          markers_off [4];              // data blocks in place of the instance's markers
   bit          block_zero [4][HISTORY];      // the block sits at a block-0 position of its instance
   bit          drop_request = 1'b0;          // lose the next kept block of drop_instance
   int          drop_instance = 0;
@@ -256,6 +257,11 @@ module vole_fxm_tb;
           block[1:0]   = lookalike_header[instance_number];
           block[17:10] = lookalike_number[instance_number];
           lookalike_count[instance_number] = lookalike_count[instance_number] - 1;
+        end
+        if (markers_off[instance_number]) begin
+          block[1:0]   = 2'b10;
+          block[9:2]   = TYPE_PAYLOAD;
+          block[17:10] = 8'(instance_number);
         end
       end else begin
         block[1:0]   = 2'b10;
@@ -688,12 +694,13 @@ module vole_fxm_tb;
     frame_real[i]++;
 
     // flags
-    // A block at a block-0 position keeps the marker code whether or not it is a marker.
+    // A block at a block-0 position keeps the marker code whether or not it is a marker. An
+    // instance without markers leaves the lock in HUNT, which flags nothing.
     is_marker = block_zero[k][s % HISTORY];
     is_overhead = !is_marker && block[9:2] == TYPE_OVERHEAD;
     expected_flag = is_marker ? 2'd2 : is_overhead ? 2'd1 : 2'd0;
     if (flag != expected_flag) begin
-      if (!(flags_relaxed[i] && flag == 2'd0))
+      if (!((flags_relaxed[i] || markers_off[k]) && flag == 2'd0))
         fail($sformatf("odu%0d block %0d has flag %0d, %0d expected", i, s, flag, expected_flag));
     end else if (is_marker || is_overhead) begin
       flags_relaxed[i] = 1'b0;
@@ -1542,6 +1549,7 @@ module vole_fxm_tb;
       marker_number[i] = 8'(i);
       odu_instance[i] = i;
       lookalike_count[i] = 0;
+      markers_off[i] = 1'b0;
       foreign_allowed[i] = 1'b0;
       foreign_seen[i] = 1'b0;
       restart_seen[i] = 1'b0;
@@ -1712,6 +1720,90 @@ module vole_fxm_tb;
     case_end(what);
   endtask
 
+  // Partition 3 stays provisioned while its instance's markers stop. A phase slip of one must
+  // still rotate the other three, and partition 3 stays unconfirmed.
+  task automatic markerless_case(input string what);
+    logic [31:0] status;
+    logic [31:0] status_before;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          rotation;
+    int          unconfirmed_own;
+    case_start(what);
+    setup_frames(4'hF, 200, 8, 313, 4);
+    provision(4'hF);
+    wait_cycles(16);
+    start_phy(0, LOAD_FULL, 1'b1);
+    mark_reference();
+    wait_confirmed(4'hF, 64 * 8, what, status);
+    wait_flow(4'hF, 300, 3000, what);
+    reg_write_word(ADDR_ALIGN_ALARM, 32'hF);
+
+    // instance 3 sends data blocks at its block-0 positions
+    markers_off[3] = 1'b1;
+    wait_cycles(400);
+    reg_read_word(part_addr(3, STATUS), data);
+    if (data[1:0] != 2'd0 || !data[2])
+      fail($sformatf("%s: partition 3 STATUS %h without markers, lock HUNT and in_aligned expected", what, data));
+    reg_read_word(part_addr(3, ALARM), data);
+    if (!data[2])
+      fail($sformatf("%s: partition 3 ALARM %h without markers, lock lost expected", what, data));
+    reg_expect(ADDR_ALIGN_ALARM, 0, {what, ": ALIGN_ALARM without markers on instance 3"});
+    reg_read_word(ADDR_ALIGN_STATUS, status_before);
+    if (status_before[3:0] != 4'hF)
+      fail($sformatf("%s: ALIGN_STATUS %h without markers on instance 3, all partitions still confirmed expected",
+                     what, status_before));
+
+    // a block of instance 3 is lost, so partition 2 receives the instance without markers and
+    // partitions 0 and 1 report offset 1
+    for (int i = 0; i < 4; i++) begin
+      foreign_allowed[i] = 1'b1;
+      gap_allowed[i] = 1'b1;
+      flags_relaxed[i] = 1'b1;
+    end
+    drop_instance = 3;
+    drop_request = 1'b1;
+    while (drop_request)
+      wait_cycles(1);
+    rotation = int'(2'(status_before[5:4] + 2'd1));
+
+    // within two overhead frames plus the reaction time
+    mark_reference();
+    wait_restart(int'(status_before[15:8]), 2 * 8 * spacing, what, status);
+    reg_read_word(ADDR_ALIGN_ALARM, data);
+    $display("%s: ALIGN_ALARM %h after the rotation", what, data);
+    if (data[2:0] != 3'b011)
+      fail($sformatf("%s: ALIGN_ALARM %h after the rotation, bits 0 and 1 set and bit 2 clear expected", what, data));
+    mark_reference();
+    wait_confirmed(4'b0111, 64 * 8, what, status);
+    reg_read_word(ADDR_ALIGN_STATUS, status);
+    expected = {16'd0, 8'(status_before[15:8] + 8'd1), 2'b00, 2'(rotation), 4'b0111};
+    if (status != expected)
+      fail($sformatf("%s: ALIGN_STATUS %h, %h expected (rotation %0d, one more restart, partition 3 unconfirmed)",
+                     what, status, expected, rotation));
+
+    // partition 3 has no lock, so it sends no report and no block of its instance
+    foreign_allowed[3] = 1'b0;
+    unconfirmed_own = own_blocks[3];
+    reg_write_word(ADDR_ALIGN_ALARM, 32'hF);
+    wait_flow(4'b0111, 400, 3000, what);
+    for (int i = 0; i < 3; i++) begin
+      if (foreign_allowed[i] && foreign_seen[i])
+        fail($sformatf("%s: odu%0d never carried instance %0d", what, i, odu_instance[i]));
+      foreign_allowed[i] = 1'b0;
+    end
+    wait_flow(4'b0111, 300, 3000, what);
+    reg_expect(ADDR_ALIGN_ALARM, 0, {what, ": ALIGN_ALARM after the confirmations"});
+    reg_expect(ADDR_ALIGN_STATUS, expected, {what, ": ALIGN_STATUS after the confirmations"});
+    reg_read_word(part_addr(3, STATUS), data);
+    if (data[2:0] != 3'd0)
+      fail($sformatf("%s: partition 3 STATUS %h after the rotation, lock HUNT and in_aligned low expected", what, data));
+    if (own_blocks[3] != unconfirmed_own)
+      fail($sformatf("%s: odu3 delivered %0d blocks of its unconfirmed instance", what,
+                     own_blocks[3] - unconfirmed_own));
+    case_end(what);
+  endtask
+
   task automatic send_lookalike(input int i, input logic [1:0] header, input logic [7:0] number,
                                 input int count, input string what);
     lookalike_header[i] = header;
@@ -1759,6 +1851,7 @@ module vole_fxm_tb;
     numbering_case(32'h0303_0100, 2, "numbers 0, 1, 3, 3");
     silent_case(1'b0, "phase slip with partition 3 unprovisioned");
     silent_case(1'b1, "ALIGN_EXPECT rewritten with partition 3 unprovisioned");
+    markerless_case("phase slip with partition 3 provisioned and no markers on instance 3");
     lookalike_case(4'hF, "look-alike markers, four partitions");
     lookalike_case(4'h1, "look-alike markers, partition 0 alone");
   endtask

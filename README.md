@@ -144,8 +144,7 @@ Known weaknesses, from the run records in `runs/`:
 - No proof shows the justification step's restructured form equal to `acc + 2C - nP`
   ("Vole-FXM design review").
 - The alignment's promise holds when the present instances' numbers follow `ALIGN_EXPECT` in
-  all but one place. No test keeps a partition provisioned while its instance's markers stop
-  (the rule counts it out after two of a candidate's reports, as for an unprovisioned one).
+  all but one place.
 
 ## Release 1.0
 
