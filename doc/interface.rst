@@ -431,7 +431,9 @@ From the first kept block, and again from a restart, every partition whose insta
 is confirmed within 8 overhead frames of its instance, that is ``64 x OH_SPACING`` of its blocks,
 plus 64 cycles. This holds when the present instances' numbers follow ``ALIGN_EXPECT`` in
 interleave order in all but one place. The partition that receives the instance at that place
-stays unconfirmed, with its ``ALIGN_ALARM`` bit set.
+stays unconfirmed. Its ``ALIGN_ALARM`` bit is set when that instance carries a wrong number, and
+stays clear when it carries no markers, since the partition then makes no reports. A partition
+whose lock is lost keeps ``in_aligned`` until the next restart.
 
 Resets
 ------
