@@ -432,8 +432,7 @@ is confirmed within 8 overhead frames of its instance, that is ``64 x OH_SPACING
 plus 64 cycles. This holds when the present instances' numbers follow ``ALIGN_EXPECT`` in
 interleave order in all but one place. The partition that receives the instance at that place
 stays unconfirmed. Its ``ALIGN_ALARM`` bit is set when that instance carries a wrong number, and
-stays clear when it carries no markers, since the partition then makes no reports. A partition
-whose lock is lost keeps ``in_aligned`` until the next restart.
+stays clear when it carries no markers, since the partition then makes no reports.
 
 Resets
 ------

@@ -12,3 +12,51 @@ proc tree_root { net } {
     set net [[$inst findITerm A] getNet]
   }
 }
+
+# Leaf buffers farther than reach from the centre of their registers move to that centre,
+# with the builder's dummy loads on their nets, where the registers span at most span_limit
+proc move_leaf_buffers { block reach { span_limit "" } } {
+  set moved 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set sink_x {}
+    set sink_y {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [$master isSequential] } {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sink_x $x
+        lappend sink_y $y
+      }
+    }
+    if { [llength $sink_x] == 0 } {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$sink_x] - [tcl::mathfunc::min {*}$sink_x]
+                    + [tcl::mathfunc::max {*}$sink_y] - [tcl::mathfunc::min {*}$sink_y]}]
+    if { $span_limit ne "" && $span > $span_limit } {
+      continue
+    }
+    set centre_x [expr {int([tcl::mathop::+ {*}$sink_x] / [llength $sink_x])}]
+    set centre_y [expr {int([tcl::mathop::+ {*}$sink_y] / [llength $sink_y])}]
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    if { abs($x - $centre_x) + abs($y - $centre_y) > $reach } {
+      $inst setLocation $centre_x $centre_y
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { [$iterm isInputSignal] && [string match clkload* [$load getName]] } {
+          $load setLocation $centre_x $centre_y
+        }
+      }
+      incr moved
+    }
+  }
+  return $moved
+}

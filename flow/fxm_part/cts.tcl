@@ -48,14 +48,22 @@ foreach iterm [[$clock_port getNet] getITerms] {
   [$iterm getInst] setLocation [expr {$port_x + 2 * $dbu}] $port_y
 }
 
+source [file dirname [info script]]/../common/clock_tree.tcl
+
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# The builder can leave a leaf buffer well away from its registers. In run T19 the leaf of 13
+# register-block flops at the west edge stood 28 um from their centre, and their clock pins
+# read 69 ps of slew at TT (limit 60). Leaves whose registers lie apart stay where they are.
+set leaf_reach [expr {int(15.0 * $dbu)}]
+puts "Leaf buffers moved beside their registers: [move_leaf_buffers $block $leaf_reach $leaf_reach]"
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each bank pair faces one channel, and its clock pins lie at the channel's north end. They
-# get two buffers, one at the channel's mouth and one beside the pins, fed from the net two
-# levels above the nearest leaf of the gated tree, so that the SRAMs sit at the depth of the
-# flops below them. The pin buffer is large because two SRAM clock pins load it with 50 fF.
+# are fed through a buffer at the channel's mouth and one buffer beside each pin, from the net
+# two levels above the nearest leaf of the gated tree, so that the SRAMs sit at the depth of
+# the flops below them.
 set mouth_buffer BUFx12_ASAP7_75t_L
 set pins_buffer BUFx16f_ASAP7_75t_L
-source [file dirname [info script]]/../common/clock_tree.tcl
 
 set leaf_buffers {}
 foreach inst [$block getInsts] {
@@ -81,10 +89,12 @@ foreach inst [$block getInsts] {
 puts "Gated leaf buffers: [llength $leaf_buffers]"
 
 # SRAM PIN BUFFERS BESIDE A SUPPLY STACK
-# A channel's rows between two SRAMs can end just short of a strap, so that its rails are fed
-# by one stack of vias at one end. In runs P18 and P20 the pin buffer of bank 1 stood at the
-# other end of such rails and read 0.615% of static drop (limit 0.5%). Each pin buffer
-# therefore goes beside the core grid's VDD stack (an M2 to M3 via) nearest to its pins.
+# The rails of a channel's rows between two SRAMs reach the grid through one stack of vias
+# each, and can end just short of a strap. In runs P18 and P20 one BUFx16f drove both clock
+# pins of bank 1 from the far end of such rails and read 0.615% of static drop at VDD, and
+# beside the stack, in T19, 0.507% at VSS (limit 0.5%), most of it in the stack. Each SRAM pin
+# therefore gets its own buffer, beside the VDD stack nearest to the pins (an M2 to M3 via),
+# and the two buffers of a bank stand two rows apart, on rails of their own.
 proc supply_stack_x { block x y dbu } {
   set best $x
   set best_distance [expr {5.0 * $dbu}]
@@ -114,6 +124,7 @@ proc supply_stack_x { block x y dbu } {
   return $best
 }
 
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pairs [dict create]
 foreach {iterm net} $sram_clock_pins {
   regexp {g_bank\\?\[(\d+)\\?\]} [[$iterm getInst] getName] -> bank
@@ -147,15 +158,19 @@ dict for {bank iterms} $pairs {
   foreach iterm $iterms {
     $iterm connect $feed
   }
-  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/$macro_clock_pin}]
-  set pins_y [expr {$y - $dbu}]
-  set pins_x [supply_stack_x $block $x $pins_y $dbu]
-  puts [format "Bank %s: SRAM pin buffer at x %.3f um, beside the supply stack (pins' mean x %.3f um)" \
-    $bank [expr {double($pins_x) / $dbu}] [expr {double($x) / $dbu}]]
-  insert_buffer -buffer_cell $pins_buffer -net [$feed getName] -load_pins $pins \
-    -location [list [expr {double($pins_x) / $dbu}] [expr {double($pins_y) / $dbu}]] \
-    -buffer_name clkbuf_sram_pins_$bank -net_name clknet_sram_pins_$bank
-  set pins_inst [get_cells clkbuf_sram_pins_$bank*]
+  set row 0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/$macro_clock_pin]
+    set pin_y [expr {$y - $dbu - 2 * $row * $row_height}]
+    set pin_x [supply_stack_x $block $x $pin_y $dbu]
+    puts [format "Bank %s: SRAM pin buffer %d at %.3f %.3f um, beside the supply stack (pins' mean x %.3f um)" \
+      $bank $row [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}] [expr {double($x) / $dbu}]]
+    insert_buffer -buffer_cell $pins_buffer -net [$feed getName] -load_pins $pin \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name clkbuf_sram_pin_${bank}_$row -net_name clknet_sram_pin_${bank}_$row
+    incr row
+  }
+  set pins_inst [get_cells clkbuf_sram_pin_${bank}_*]
   insert_buffer -buffer_cell $mouth_buffer -net [$feed getName] -load_pins [get_pins -of_objects $pins_inst -filter "direction==input"] \
     -location [list [expr {double($x) / $dbu}] [expr {double($mouth_y) / $dbu + 0.5}]] \
     -buffer_name clkbuf_sram_mouth_$bank -net_name clknet_sram_mouth_$bank

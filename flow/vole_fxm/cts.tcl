@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/vole_fxm/clock_sinks.tcl
+source flow/common/clock_tree.tcl
 global_connect
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -89,38 +90,7 @@ repair_clock_nets -max_wire_length 80
 # registers tens of microns away, which breaks the clock slew limit at those pins (127 ps at TT
 # in run T6). Such a buffer is moved to the centre of its registers, so that the long wire is
 # driven into a single buffer input instead.
-set leaf_reach [expr {int(15.0 * $dbu)}]
-set moved 0
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    continue
-  }
-  set sink_x {}
-  set sink_y {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { [$iterm isInputSignal] && [$master isSequential] } {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sink_x $x
-      lappend sink_y $y
-    }
-  }
-  if { [llength $sink_x] == 0 } {
-    continue
-  }
-  set centre_x [expr {int([tcl::mathop::+ {*}$sink_x] / [llength $sink_x])}]
-  set centre_y [expr {int([tcl::mathop::+ {*}$sink_y] / [llength $sink_y])}]
-  set inst [$driver getInst]
-  lassign [$inst getLocation] x y
-  if { abs($x - $centre_x) + abs($y - $centre_y) > $leaf_reach } {
-    $inst setLocation $centre_x $centre_y
-    incr moved
-  }
-}
+set moved [move_leaf_buffers $block [expr {int(15.0 * $dbu)}]]
 puts "Leaf buffers moved beside their registers: $moved"
 
 # STRAY REGISTERS ON A LEAF OF THEIR OWN
@@ -302,7 +272,6 @@ foreach iterm $partition_clock_pins pin_y $pin_ys {
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM gets a buffer beside its pin, fed from the net above the nearest leaf buffer of the
 # ungated tree, so the SRAM sits at the depth of the store registers beside it.
-source [file dirname [info script]]/../common/clock_tree.tcl
 
 proc drives_registers { inst } {
   set output [$inst findITerm Y]
