@@ -13,6 +13,12 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_DIR)/${design}_$corner.spef
 }
+# The port budgets count from the register at the mean clock arrival, which the SDC chooses
+# when it is read. Read before the parasitics, it chose another register than sign-off does, and
+# in run T20 this session read a scan input path at +0.9 ps of hold and +17.2 ps of setup where
+# sign-off read -3.1 and +26.1. Read again after them, on the final database of that run, it
+# gives -2.6 and +26.9.
+read_sdc $::env(SDC_FILE)
 puts "before the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -27,8 +33,8 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Both corners are loaded here, while sign-off reads one at a time and may take another
-# reference register at each, so the margins cover that step as well as the route below.
+# Both corners are loaded here, while sign-off reads one at a time, so the margins cover that
+# step as well as the route below.
 set setup_margin 8
 set hold_margin 12
 global_route -start_incremental
