@@ -93,12 +93,14 @@ repair_clock_nets -max_wire_length 80
 set moved [move_leaf_buffers $block [expr {int(15.0 * $dbu)}]]
 puts "Leaf buffers moved beside their registers: $moved"
 
-# STRAY REGISTERS ON A LEAF OF THEIR OWN
+# STRAY REGISTERS
 # The builder can hang a register that lies far from its leaf group on a leaf of its own, which
-# the wire repair then drives through a chain of repeaters. In run T18 one register of a gated
-# group (u_oh_store2.link_data[44]_reg) stood 210 um from its leaf, behind three repeaters, and
-# was clocked 24 ps after every other register of the top (594.9 ps at SS), which set the skew
-# across both levels (113.1 ps, limit 100). Such a register moves to the nearest net of its own
+# the wire repair then drives through a chain of repeaters, or on the leaf of a group far away.
+# In run T18 one register of a gated group (u_oh_store2.link_data[44]_reg) stood 210 um from its
+# leaf, behind three repeaters, and was clocked 24 ps after every other register of the top
+# (594.9 ps at SS), which set the skew across both levels (113.1 ps, limit 100). In run T20
+# u_compact.lane[310]_reg stood 72 um from the eleven other registers of its leaf, and its clock
+# pin read 64.2 ps of slew at TT (limit 60). Such a register moves to the nearest net of its own
 # tree (the same clock gate, or none) that already drives registers, and the repeaters that then
 # drive nothing are removed.
 proc clock_gate_of { net } {
@@ -179,6 +181,22 @@ foreach inst [$block getInsts] {
       lappend chain $buffer
       set net [[$buffer findITerm A] getNet]
     }
+    if { [llength $chain] == 0 } {
+      set others_x {}
+      set others_y {}
+      foreach sink [register_sinks $net] {
+        if { $sink ne $iterm } {
+          lassign [[$sink getInst] getLocation] x y
+          lappend others_x $x
+          lappend others_y $y
+        }
+      }
+      if { [llength $others_x] } {
+        set centre [list [expr {[tcl::mathop::+ {*}$others_x] / [llength $others_x]}] \
+          [expr {[tcl::mathop::+ {*}$others_y] / [llength $others_y]}]]
+        set length [distance [$inst getLocation] $centre]
+      }
+    }
     if { $length <= $stray_reach } {
       continue
     }
@@ -195,7 +213,7 @@ foreach inst [$block getInsts] {
     if { $nearest eq "" || $best >= $length / 2 } {
       continue
     }
-    puts [format "Stray register %s: %.1f um of repeater chain, moved to %s %.1f um away" \
+    puts [format "Stray register %s: %.1f um from its leaf group, moved to %s %.1f um away" \
       [$inst getName] [expr {double($length) / $dbu}] [$nearest getName] [expr {double($best) / $dbu}]]
     $iterm disconnect
     $iterm connect $nearest
