@@ -45,7 +45,9 @@ must capture on a clock aligned to the same arrival. The register port counts fr
 ``reg_clk`` arrival in the same way. These arrivals count from an ideal edge at the clock pin,
 with no driving cell, as the hand-off views do. The table gives the means over the top's
 registers of run T17, which were read with the SDC's BUFx4 driving cell on the pin and
-describe the RTL before the alignment and gate mends; a run of this RTL states them again:
+describe the RTL before the alignment and gate mends. Run T20 of this RTL, which is not signed
+off, states them from an ideal edge: ``core_clk`` 485.3 ps at SS and 301.6 ps at FF, ``reg_clk``
+106.0 and 64.5 ps (the stated latency of ``make integration-timing``). The figures of T17:
 
 .. list-table::
    :header-rows: 1

@@ -55,6 +55,16 @@ P18    fxm_part  routed ECO, sign-off FAIL [30]_        +6.6      0         +6.4
 T18    vole_fxm  on P18, sign-off FAIL (levels) [31]_   +17.5     0         +4.1       0         0        3,376
 P19    fxm_part  ECO with clock twins, trial [32]_      -7.1      --        -14.6      --        0        --
 P20    fxm_part  15 um tree clusters, sign-off [33]_    +3.6      0         +3.8       0         0        1,639
+P21    fxm_part  three mends, trial, stopped [34]_      --        --        --         --        --       --
+E13    vole_fxm  stray register, tree stage [35]_       --        --        --         --        --       --
+P22    fxm_part  clean run, sign-off FAIL [36]_         +1.6      0         +2.9       0         0        1,647
+T19    vole_fxm  clean run, stopped in route [36]_      --        --        --         --        --       --
+E14    fxm_part  leaf moves, tree stage [37]_           --        --        --         --        --       --
+P23    fxm_part  clean run, sign-off FAIL [38]_         +2.1      0         -3.1       0         0        1,640
+T20    vole_fxm  clean run on P23, FAIL (clocks) [38]_  +13.7     0         +7.6       0         0        3,409
+P24    fxm_part  ECO readings one corner each [39]_     --        --        --         --        --       --
+P25    fxm_part  ECO with the SDC after SPEF [40]_      +2.9      0         +3.5       --        0        1,642
+E15    vole_fxm  far-leaf strays, tree stage [41]_      --        --        --         --        --       --
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -146,6 +156,27 @@ P20    fxm_part  15 um tree clusters, sign-off [33]_    +3.6      0         +3.8
 .. [33] the tree of 7ccd3a9 with the ECO of 3b25e18, ``make fxm_part-views fxm_part-report
    THREADS=4`` in a clone of its own, then the whole sign-off command: clock slew passes, drop
    and scan enable slew fail (runs/closure.rst)
+.. [34] the partition flow of 3e1972a from P20's scan database in a trial clone at eight threads;
+   stopped in its detailed route once P22, of the same inputs, was under way
+.. [35] the top's tree stage of 3e1972a on T18's scan database, outside make: the one register
+   that T18 clocked last is moved to a leaf 2.0 um away (runs/closure.rst)
+.. [36] ``make signoff THREADS=8 RUN=T19 SIGNOFF_ARGS=--record`` of 3e1972a in a clean clone with
+   an empty build folder; P22's sign-off fails the VSS drop (0.507%) and the clock slew (69.0 ps
+   at TT); T19 was stopped in the top's detailed route once T20 had started (runs/closure.rst)
+.. [37] the partition's tree stage of c94d8ef on P22's scan database, outside make: 6 leaf
+   buffers moved, worst estimated clock slew at TT 24.7 ps against P22's 32.2 ps
+.. [38] ``make signoff THREADS=8 RUN=T20 SIGNOFF_ARGS=--record`` of c94d8ef in a clean clone with
+   an empty build folder, pinned to eleven cores; P23's sign-off fails hold at FF by 3.1 ps on one
+   scan input path (runs/closure.rst)
+.. [39] P23's databases read by the ECO's leftover-hold step in sessions of one corner each, in
+   a trial clone: on the repaired database before the route, then on the routed ECO database;
+   both stopped after the readings, which equalled the session with both corners; not committed
+   (runs/closure.rst)
+.. [40] P23's routed database through the partition ECO that reads the SDC again after the
+   routed parasitics, then the final stages and the whole sign-off command, in a trial clone at
+   eight threads on four cores (runs/closure.rst)
+.. [41] the top's tree stage of c691ac3 on T20's and on T18's scan databases, outside make: two
+   registers of T20 and the one of T18 move to a nearer leaf (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid

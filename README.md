@@ -6,68 +6,78 @@ instances, strips pad blocks, deinterleaves the instances and delivers each one 
 payload grid to its ODU framer, with sigma-delta justification. The top level `vole_fxm` holds
 four copies of the hardened partition `fxm_part` and four 256x64 overhead SRAMs, and each
 partition holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7 at 1.0 GHz.
-The block is 164.544 x 329.13 um and the partition 130.896 x 62.640 um, as
-`doc/specification.rst` derives.
+The outlines follow the synthesized area: in run T20 the block is 164.112 x 328.32 um and the
+partition 131.328 x 62.37 um. `doc/specification.rst` derives them, with the figures of the RTL
+before the mends (164.544 x 329.13 and 130.896 x 62.640 um).
 
-![vole_fxm, routed (run T18, not signed off)](runs/vole_fxm_overview.png)
+![vole_fxm, routed (run T20, not signed off)](runs/vole_fxm_overview.png)
 
 The RTL on this commit is not signed off. The alignment, overhead lock, PHY input gate and
 register bridge were mended after the last signed-off run (commit 53a8989 and earlier), and the
-top's hand-off views are now written without a port driving cell. The first layout of the
-mended RTL is P18 for the partition and T18 for the top, from `make signoff THREADS=8 RUN=T18
-SIGNOFF_ARGS=--record` of commit 3b25e18 after the partition's stages in the same build. P18 meets
-setup (+6.6 ps) and hold (+6.4 ps) at sign-off, and fails three checks: static IR drop 0.615% at
-VDD (limit 0.5%), clock slew 82.2 ps at TT on 19 register clock pins (limit 60 ps), and the scan
-enable's slew, 322.8 ps at FF on 11 SE pins (limit 320 ps). T18 passes every check of the top's
-own (setup +40.3 ps func and +17.5 ps shift at SS, hold +4.1 ps at FF, IR 1.10%) and fails only
-`levels`, on the partition's verdict. Of the project checks, flat timing fails on the partitions'
-SE slew and the clock report on skew (113.1 ps at SS, limit 100 ps); the others pass. A trial
-partition P20 with a finer clock tree (committed in 7ccd3a9) passes the clock slew check and still
-fails the drop and the scan enable's slew. Records: "Repair run T18: functional mends, the
-partition's routed ECO and the hand-off reference" in `runs/closure.rst`, excerpts in
-`runs/T18_signoff.txt`.
+top's hand-off views are now written without a port driving cell. The latest layout of the
+mended RTL is run T20: `make signoff THREADS=8 RUN=T20 SIGNOFF_ARGS=--record` of commit c94d8ef
+in a fresh clone with an empty build folder (partition P23, top T20), without a stop. Each level
+fails one sign-off check of its own, and the top's `levels` fails on the partition's verdict.
+P23 misses hold at FF by 3.1 ps on one scan input path (`scan_in[0]` to the first flop of chain
+0), and T20 reads 64.2 ps of clock slew at TT on one register clock pin (limit 60 ps). Every other check of both sign-off runs passes, among them the three that failed
+on the first layout (P18): the partition's static drop (now 0.366%), its clock slew (57.4 ps at
+TT) and the scan enable's slew (worst data slew 259.5 ps at SS). Every project check passes in
+the same run, among them the clock report (skew across both levels 70.1 ps at SS and 82.7 ps at
+FF, limit 100 ps) and flat timing in both modes. The table below gives these checks' figures
+from T20.
 
-The table gives the last run that signed off, T17 of the RTL before the mends: `make
-fxm_part-views fxm_part-report fxm_part-picture THREADS=8` of commit bb5c8dd in a fresh clone with
-an empty build folder, then, in the same build at commit 9a0f28b, `make signoff THREADS=8
-RUN=T17 SIGNOFF_ARGS=--record` (runs P14 and T17, 4 h 55 min). The sign-off command gave SIGNOFF
-PASS for `fxm_part` with 28 checks passed and for `vole_fxm` with 29. Every project check passed
-in it but the clock report, which failed on a fault in its own script, mended in 5f6382e and run
-again on T17's build. Its figures describe that RTL, not this commit's. `runs/signoff.csv` holds
-T17's sign-off figures.
+Two commits after c94d8ef mend the two failures at their causes, and neither has gone through a
+whole run. The partition ECO reads the SDC again after the routed parasitics, so that its port
+budgets count from the register that sign-off takes (dd965d0); trial P25, P23's routed database
+through that ECO, passes every sign-off check of the partition but `record`, which compared with
+older figures. The top's tree moves a register that stands far from the other registers of its
+leaf to a nearer leaf of its own tree (c691ac3); the tree stage alone, on T20's scan database,
+moves the register that failed. Records: "Clean run T20: supply stacks in the SRAM channels, the
+scan enable's clusters and stray clock sinks" in `runs/closure.rst`, excerpts in
+`runs/T20_signoff.txt`. `runs/signoff.csv` holds T20's sign-off figures.
+
+The last run that signed off is T17, of the RTL before the mends: `make fxm_part-views
+fxm_part-report fxm_part-picture THREADS=8` of commit bb5c8dd in a fresh clone with an empty
+build folder, then, in the same build at commit 9a0f28b, `make signoff THREADS=8 RUN=T17
+SIGNOFF_ARGS=--record` (runs P14 and T17). It gave SIGNOFF PASS for `fxm_part` with 28 checks
+passed and for `vole_fxm` with 29 ("Clean run T17: the trunk allowance at its routed figure, and
+flat timing's port references" in `runs/closure.rst`).
 `runs/runs.rst` lists every run, and `runs/history.rst` the figures of the earlier runs.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 28 checks, setup +1.8 ps (func, SS), hold +4.0 ps (FF) | P14, `signoff run signoff/fxm_part.toml` |
-| SIGNOFF PASS, top | required | PASS, 29 checks, setup +6.0 ps (func, SS) and +35.1 ps (shift, SS), hold +7.2 ps (FF), 0 slew pins over, DRC and LVS clean | T17, `signoff run signoff/vole_fxm.toml` |
-| flat setup and hold, both levels, SS and FF | close | PASS: setup +6.0 ps (func) and +35.1 ps (shift) at SS, hold +7.2 ps (FF, both modes), 0 unannotated drivers | T17, `make flat-timing` |
-| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 560.1 ps at SS | T17, `make clock-report` (mended script, run again on T17's build) |
-| skew across both levels | at most 100 ps | 80.5 ps at SS, 84.8 ps at FF | T17, `make clock-report` (mended script, run again on T17's build) |
-| hold buffers | under 10% of cell area | 7.27% of both levels | T17, `make clock-report` |
-| idle to full standard-cell power | at most 15% | partition 10.40%, top with partitions 11.34%, clock trees included | P14, T17, `make power-ratio` |
-| SLVT share | at most 35% | partition 7.3% (932 of 12,685 standard cells), top 3.6% (841 of 23,600), on the mended RTL's layout (T17's flow report: partition 6.0%, top 4.2%) | P18, T18, `make vt-share` |
-| IR drop, partition and top | 0.5% and 2.5% (estimates) | partition 0.499% VDD, 0.359% VSS, top 1.11% VDD, 0.90% VSS (estimates) | P14, T17 |
+| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | FAIL, 27 checks passed, `slack` failed: hold -3.1 ps at FF on `scan_in[0]` to `u_oh_lock.block_q[6]_reg/SI`; setup +2.1 ps (SS) | P23, `signoff run signoff/fxm_part.toml` |
+| SIGNOFF PASS, top | required | FAIL, 27 checks passed, `clocks` failed (clock slew 64.2 ps at TT on `u_compact.lane[310]_reg/CLK`, limit 60 ps) and `levels` on the partition's verdict; setup +28.9 ps (func, SS) and +13.7 ps (shift, SS), hold +7.6 ps (FF), DRC and LVS clean | T20, `signoff run signoff/vole_fxm.toml` |
+| the two failures above, mended at HEAD | required | partition: PASS of every check but `record` (setup +2.9 ps, hold +3.5 ps) on P23's routed database with the mended ECO; top: the tree stage moves the failing register, no route run | P25, E15 |
+| flat setup and hold, both levels, SS and FF | close | PASS: setup +46.2 ps (func) and +13.9 ps (shift) at SS, hold +7.6 ps (FF, both modes), 0 pins over the transition limit | T20, `make flat-timing` |
+| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 580.8 ps at SS | T20, `make clock-report` |
+| skew across both levels | at most 100 ps | 70.1 ps at SS, 82.7 ps at FF | T20, `make clock-report` |
+| hold buffers | under 10% of cell area | 7.09% of both levels | T20, `make clock-report` |
+| idle to full standard-cell power | at most 15% | partition 10.69%, top with partitions 11.53%, clock trees included | P23, T20, `make power-ratio` |
+| SLVT share | at most 35% | partition 7.5% (944 of 12,640 standard cells), top 3.5% (850 of 23,999) | P23, T20, `make vt-share` |
+| IR drop, partition and top | 0.5% and 2.5% (estimates) | partition 0.364% VDD, 0.366% VSS, top 1.10% VDD, 1.05% VSS (estimates) | P23, T20 |
 | partition utilization at the start | 54% | 53.97% (cells and macros over core), free-row density 39.4% | P14 floorplan |
-| die area | at most 8,200 and 54,160 um2 | 8,199.3 and 54,156.4 um2 | P14, T17 |
-| size, placed cells of both levels | 112,000 estimated | 75,071 (4 x 12,907 + 23,443), routed | P14, T17 |
-| workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | T17, sign-off bench |
-| mutants caught | 85% of 30, 70% of 20 control | partition 28 of 30, 19 of 20 control, top 29 of 30, 16 of 20 control | T17, sign-off mutants |
-| coverage | 90% of lines and branches | partition lines 99.5%, branches 99.6%, top lines 99.4%, branches 97.6% | T17, sign-off coverage |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top, the partition netlist in every copy | T17, `make scan-shift` |
-| no unknown control output after reset | none | no unknown control output in 400 cycles | T17, `make xprop` |
-| chip-level timing of the edges, hand-off Liberty | no negative slack | PASS in both modes at SS and FF, worst setup +149.5 ps (func SS), worst hold +31.0 ps (FF); the latency moved by 100 ps fails | T17, `make integration-timing` |
-| hand-off views | every view, SDC replayed alike | 31 files, every mode and corner replayed alike | T17, `make handoff` |
+| die area | at most 8,200 and 54,160 um2 | 8,190.9 and 53,881 um2 | P23, T20, sign-off goals |
+| size, placed cells of both levels | 112,000 estimated | 74,559 standard cells (4 x 12,640 + 23,999), routed | P23, T20 |
+| workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | T20, sign-off bench |
+| mutants caught | 85% of 30, 70% of 20 control | partition 29 of 30, 19 of 20 control, top 29 of 30, 17 of 20 control | T20, sign-off mutants |
+| coverage | 90% of lines and branches | partition lines 99.5%, branches 99.6%, top lines 99.5%, branches 98.6% | T20, sign-off coverage |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top, the partition netlist in every copy; the moved-SI case fails on its chain | T20, `make scan-shift` |
+| no unknown control output after reset | none | no unknown control output in 400 cycles | T20, `make xprop` |
+| chip-level timing of the edges, hand-off Liberty | no negative slack | PASS in both modes at SS and FF, worst setup +163.1 ps (`odu1_block`, func SS), worst hold +27.9 ps (`reg_wdata`, FF); the latency moved by 100 ps fails | T20, `make integration-timing` |
+| hand-off views | every view, SDC replayed alike | 31 files, every mode and corner replayed alike | T20, `make handoff` |
 
 ## Closed and open
 
-Closed on T17, for the RTL before the mends: sign-off of the partition and of the top, flat
-timing in both modes, insertion delay, skew, hold buffers, SLVT share, IR drop, partition
-utilization at the start, die area, workload throughput, mutants, coverage, scan shift,
-idle-to-full power, the four-state run, the hand-off views and the chip-level timing of the
-edges.
+Closed on T17, for the RTL before the mends: sign-off of the partition and of the top, and every
+project check.
+
+Closed in T20, for this RTL: every project check (flat timing in both modes, the clock report
+with skew and insertion, scan shift, power ratio, the four-state run, the hand-off views and the
+chip-level timing of the edges, hold buffers, SLVT share), and every sign-off check of both
+levels but the two named above.
 
 On this commit:
 
@@ -75,23 +85,24 @@ On this commit:
   (only markers are sent at block 0, and a lane-1 marker behind a fall to HUNT starts the count),
   the PHY input gate (a 4,200-cycle drain window after the last clear) and the register bridge
   (`reg_ack` low from the assertion of `reg_rst_n`), each with a test in the project's
-  testbenches that fails on the RTL before the mend. Both benches pass with coverage and mutants
-  (partition 29 of 30 and 19 of 20 control, top 29 of 30 and 17 of 20 control), in the sign-off
-  command's function checks of P18 and in CI.
+  testbenches that fails on the RTL before the mend. The top bench also keeps a partition
+  provisioned while its instance's markers stop. Both benches pass with coverage and mutants in
+  the sign-off command's function checks of P23 and T20 and in CI.
 - The top's timing views and hand-off are written without a port driving cell, and the
   port-register latency stated to the chip team counts from the same ideal edge at each clock
   pin (`doc/integration.rst`). The hand-off refuses a view or hand-off SDC that sets a driving
   cell.
 - `make signoff` runs the SLVT share check on each level's final database (`make vt-share`).
-- The partition flow has an ECO stage on the routed database.
+- The partition flow has an ECO stage on the routed database. It groups the scan enable's loads
+  in clusters of at most 24 and, since dd965d0, reads the SDC again after the routed parasitics.
+- Both trees move a leaf buffer beside its registers (the partition only where they lie within
+  15 um), the partition gives each SRAM clock pin its own buffer beside the channel's supply
+  stack, and the top moves stray registers to a nearer leaf of their own tree.
 
-Open: a layout of this RTL that passes sign-off at both levels, and one whole `make signoff` of
-one commit from an empty build folder with no check failing. The partition's static drop
-(0.615%) and scan enable slew stand as rows in `signoff/pending`. The skew across both levels on
-the mended RTL (113.1 ps in T18) is not met. In T18's run the clock report's ideal-edge sessions
-followed its driven ones and did not run after their failure, so `integration-timing` had no
-stated latency; run by hand on T18's build it passed, with the stated latency equal to the
-hand-off SDC's count. Since dc3908f each corner runs both sessions.
+Open: a layout of this RTL that passes sign-off at both levels, from one whole `make signoff` of
+one commit from an empty build folder. The mends of T20's two failures (dd965d0, c691ac3) are
+checked only by trial P25 (the partition's sign-off on P23's routed database) and by the top's
+tree stage alone; no top has been built on them.
 
 Open items stand in `signoff/pending`:
 
@@ -119,18 +130,24 @@ Known weaknesses, from the run records in `runs/`:
   so the partition pins' clock arrivals move after the trunk was balanced (by up to 16 ps in
   T14, 10.3 ps in T16 and 1.9 ps in T17). The four pins arrive 19.4 ps apart in T17 (270.5 to
   290.0 ps at SS after the ECO).
-- Hold at FF in T17: +7.2 ps in the top's sign-off and in flat timing (an overhead SRAM's data
-  input), +4.0 ps in P14's sign-off (a scan input). P18, with the partition's new ECO stage,
-  reads +6.4 ps. The ECO's session reads port paths about 8 ps apart from sign-off, because
-  sign-off takes the reference register of the port budgets at each corner alone; the ECO's
-  margins allow for that, and its leftover-hold buffers rely on it.
-- The worst data slew at the top is 269.2 ps at SS (`u_deinterleave.part_block[260]_reg/SI`),
-  over the aim of 250 ps. Inside the partition, sign-off reads 287.9 ps at `place785/A`: an
-  SDFHx1 scan flop drives a 53 um net of four loads (21.3 fF), which the partition's repair at
-  20% slew margin on estimated parasitics left alone.
-- Top setup at SS in functional mode is +6.0 ps (sign-off and flat, `u_align.rotation[0]_reg`
-  to `u_deinterleave.part_block[118]_reg`), against +17.6 ps in T16: the top's registers now
-  aim 25 ps later, and the repairs closed to their margins.
+- Hold at FF: +7.6 ps at the top in T20 (sign-off and flat timing), -3.1 ps in P23 and +3.5 ps in
+  trial P25. Every flow session but the partition ECO reads the SDC before the routed
+  parasitics, so it counts the port budgets from another register than sign-off (the
+  partition's views and final report, and the top's ECO, whose margins allow for it).
+- The partition's clock slew is 57.4 ps at TT in P23 and 58.3 ps in P25, against a limit of
+  60 ps.
+- The worst data slew at the top is 284.0 ps at SS (`_20250_/A1`, T20), over the aim of 250 ps.
+  Inside the partition sign-off reads 259.5 ps (P23) and 283 ps (P25).
+- Top setup at SS is +28.9 ps in functional mode (`u_reg_bridge.command_addr[10]_reg` to
+  `u_reg_bridge.answer[31]_reg`) and +13.7 ps in shift mode (`core_rst_n` to
+  `u_deinterleave.part_valid[7]_reg`) in T20.
+- The chip-level timing of the edges reads under flat timing on the outputs: in T20 by 66 ps of
+  setup and 27 ps of hold at SS (T18: about 45 ps of both), and by 58 ps of setup at FF. In a
+  session on T18's hand-off, 24.3 ps of it at SS (15.0 ps at FF) was the on-chip derate that the
+  chip-level session puts on the stated latency of the outside clock buffers, which flat timing
+  does not put on a common clock path. The rest comes from the block's model arcs and was not
+  analysed further.
+- `doc/specification.rst` derives the outlines and the size from the RTL before the mends.
 - Hold repair at both levels places more cells than the routed design needs. The fixes at the
   cause listed in "Hold buffers and long nets" (repair by path kind after routing, a minimum
   input delay on the PHY and `in_` ports, an FF view of the SRAMs) were not run.
