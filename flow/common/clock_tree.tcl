@@ -1,5 +1,5 @@
-# Where a clock net starts: the clock port, or the output of a clock gate
-proc tree_root { net } {
+# The clock gate that a clock net starts from, or port for the clock port
+proc clock_gate_of { net } {
   while { 1 } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
@@ -7,10 +7,15 @@ proc tree_root { net } {
     }
     set inst [$driver getInst]
     if { [string match ICG* [[$inst getMaster] getName]] } {
-      return gate
+      return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
   }
+}
+
+# Where a clock net starts: the clock port, or the output of a clock gate
+proc tree_root { net } {
+  return [expr {[clock_gate_of $net] eq "port" ? "port" : "gate"}]
 }
 
 # Leaf buffers farther than reach from the centre of their registers move to that centre,

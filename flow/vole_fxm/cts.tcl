@@ -96,26 +96,13 @@ puts "Leaf buffers moved beside their registers: $moved"
 # STRAY REGISTERS
 # The builder can hang a register that lies far from its leaf group on a leaf of its own, which
 # the wire repair then drives through a chain of repeaters, or on the leaf of a group far away.
-# In run T18 one register of a gated group (u_oh_store2.link_data[44]_reg) stood 210 um from its
+# In run T18 one register of a gated group (u_oh_store2.link_data[44]_reg) hung 173.5 um from its
 # leaf, behind three repeaters, and was clocked 24 ps after every other register of the top
 # (594.9 ps at SS), which set the skew across both levels (113.1 ps, limit 100). In run T20
 # u_compact.lane[310]_reg stood 72 um from the eleven other registers of its leaf, and its clock
 # pin read 64.2 ps of slew at TT (limit 60). Such a register moves to the nearest net of its own
 # tree (the same clock gate, or none) that already drives registers, and the repeaters that then
 # drive nothing are removed.
-proc clock_gate_of { net } {
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      return port
-    }
-    set inst [$driver getInst]
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
 proc register_sinks { net } {
   set sinks {}
   foreach iterm [$net getITerms] {
