@@ -18,18 +18,27 @@ proc tree_root { net } {
   return [expr {[clock_gate_of $net] eq "port" ? "port" : "gate"}]
 }
 
-# Leaf buffers farther than reach from the centre of their registers move to that centre,
-# with the builder's dummy loads on their nets, where the registers span at most span_limit
-proc move_leaf_buffers { block reach { span_limit "" } } {
-  set moved 0
+# Clock nets that a buffer drives, each with that buffer
+proc buffered_clock_nets { block } {
+  set nets {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
       continue
     }
     set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      continue
+    if { $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      lappend nets [list $net [$driver getInst]]
     }
+  }
+  return $nets
+}
+
+# Leaf buffers farther than reach from the centre of their registers move to that centre,
+# with the builder's dummy loads on their nets, where the registers span at most span_limit
+proc move_leaf_buffers { block reach { span_limit "" } } {
+  set moved 0
+  foreach entry [buffered_clock_nets $block] {
+    lassign $entry net inst
     set sink_x {}
     set sink_y {}
     foreach iterm [$net getITerms] {
@@ -50,7 +59,6 @@ proc move_leaf_buffers { block reach { span_limit "" } } {
     }
     set centre_x [expr {int([tcl::mathop::+ {*}$sink_x] / [llength $sink_x])}]
     set centre_y [expr {int([tcl::mathop::+ {*}$sink_y] / [llength $sink_y])}]
-    set inst [$driver getInst]
     lassign [$inst getLocation] x y
     if { abs($x - $centre_x) + abs($y - $centre_y) > $reach } {
       $inst setLocation $centre_x $centre_y

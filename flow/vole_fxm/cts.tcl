@@ -130,16 +130,10 @@ proc distance { a b } {
 }
 set stray_reach [expr {int(60.0 * $dbu)}]
 set leaf_nets {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    continue
-  }
+foreach entry [buffered_clock_nets $block] {
+  lassign $entry net buffer
   if { [llength [register_sinks $net]] >= 2 } {
-    lappend leaf_nets [list $net [[$driver getInst] getLocation] [clock_gate_of $net]]
+    lappend leaf_nets [list $net [$buffer getLocation] [clock_gate_of $net]]
   }
 }
 set strays 0
