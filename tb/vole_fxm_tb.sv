@@ -1662,6 +1662,47 @@ module vole_fxm_tb;
     case_end(what);
   endtask
 
+  // Only partitions 0 and 1 are provisioned. Before the rotation partition 0 reports a number
+  // without an offset and partition 1 reports offset 1, which must still rotate by 1.
+  task automatic provisioned_pair_case(input string what);
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] data;
+    case_start(what);
+    marker_number[1] = 8'h83;
+    setup_frames(4'hF, 200, 8, 313, 4);
+    provision(4'b0011);
+    reg_expect(ADDR_PROVISIONED, 32'h3, {what, ": PROVISIONED"});
+    wait_cycles(16);
+    start_phy(1, LOAD_FULL, 1'b1);
+    mark_reference();
+    wait_restart(0, 64 * 8, what, status);
+    mark_reference();
+    wait_confirmed(4'b0001, 64 * 8, what, status);
+    expected = {16'd0, 8'd1, 2'b00, 2'd1, 4'b0001};
+    reg_expect(ADDR_ALIGN_STATUS, expected, {what, ": ALIGN_STATUS after the rotation"});
+    reg_expect(ADDR_ALIGN_ALARM, 32'h3, {what, ": ALIGN_ALARM after the rotation"});
+
+    // partition 1 now receives the instance numbered 0x83
+    reg_write_word(ADDR_ALIGN_ALARM, 32'hF);
+    wait_cycles(300);
+    reg_expect(ADDR_ALIGN_ALARM, 32'h2, {what, ": ALIGN_ALARM"});
+    wait_flow(4'b0001, 300, 3000, what);
+
+    // no later rotation
+    wait_cycles(4000);
+    reg_expect(ADDR_ALIGN_STATUS, expected, {what, ": ALIGN_STATUS 4000 cycles later"});
+    reg_expect(ADDR_ALIGN_ALARM, 32'h2, {what, ": ALIGN_ALARM 4000 cycles later"});
+    reg_read_word(part_addr(1, STATUS), data);
+    if (data[2:0] != 3'b010)
+      fail($sformatf("%s: partition 1 STATUS %h, lock SYNC and in_aligned low expected", what, data));
+    wait_flow(4'b0001, 300, 3000, what);
+    if (own_blocks[1] != case_own[1])
+      fail($sformatf("%s: odu1 delivered %0d blocks of its unconfirmed instance", what,
+                     own_blocks[1] - case_own[1]));
+    case_end(what);
+  endtask
+
   // Partition 3 is unprovisioned and silent. A phase slip of one, or a rewrite of ALIGN_EXPECT,
   // must still rotate the other three.
   task automatic silent_case(input bit rewrite, input string what);
@@ -1849,6 +1890,7 @@ module vole_fxm_tb;
   task automatic test_reports();
     numbering_case(32'h8302_0100, 3, "numbers 0, 1, 2, 0x83");
     numbering_case(32'h0303_0100, 2, "numbers 0, 1, 3, 3");
+    provisioned_pair_case("numbers 0, 0x83, 2, 3 with partitions 0 and 1 provisioned");
     silent_case(1'b0, "phase slip with partition 3 unprovisioned");
     silent_case(1'b1, "ALIGN_EXPECT rewritten with partition 3 unprovisioned");
     markerless_case("phase slip with partition 3 provisioned and no markers on instance 3");
