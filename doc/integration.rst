@@ -131,8 +131,10 @@ After ``core_rst_n`` every instance is unprovisioned and the framer outputs are 
 blocks are discarded until an instance is provisioned. Software then programs each partition
 and sets ``CTRL.ENABLE``. Until the top confirms an instance's number, its stream carries
 replacement blocks, and confirmation takes at most ``64 x OH_SPACING`` of that instance's blocks
-plus 64 cycles, as long as the instances' numbers follow ``ALIGN_EXPECT`` in all but one place.
-The details are in "Vole-FXM interface", sections "Resets" and "Alignment at the top".
+plus 64 cycles. This holds with three or more partitions provisioned when the instances' numbers
+follow ``ALIGN_EXPECT`` in all but one place, and with one or two provisioned under a further
+condition on the number at that place. The details, and the form of ``ALIGN_EXPECT`` that the
+rotation needs, are in "Vole-FXM interface", sections "Resets" and "Alignment at the top".
 
 Power and bumps
 ---------------

@@ -416,10 +416,14 @@ offset ``d`` different from 0. The partitions that count for it are the candidat
 every partition that has reported since the candidate's report before its last one, that is
 within the candidate's latest overhead frame. The top rotates by ``d`` when, among the counted
 partitions, at most one has its last report at something other than ``d`` (no offset or another
-offset), and, if one has, at least two have theirs at ``d``. So with four counted, three at ``d``
-and one other rotate, and two and two do not. With two counted, both must be at ``d``. One wrong
-report rotates nothing, because a candidate needs two reports at ``d``. A partition that has
-stopped reporting stops counting once the candidate has made two reports after its last one.
+offset), and, if that one has an offset, at least two have theirs at ``d``. A report without an
+offset never comes from a rightly numbered instance at the right rotation, so it leaves the
+rotation by ``d`` as the only numbering with one wrong place. So with four counted, three at
+``d`` and one other rotate, and two and two do not. With two counted, the candidate rotates when
+the other is at ``d`` or has no offset, and not when the other has another offset (0 included),
+because two numberings with one wrong place then fit. One wrong report rotates nothing, because
+a candidate needs two reports at ``d``. A partition that has stopped reporting stops counting
+once the candidate has made two reports after its last one.
 
 On a rotation ``ROTATION`` becomes ``(ROTATION + d) mod 4``, ``in_restart`` pulses to all four
 partitions, every ``in_aligned`` falls and the reports are forgotten. A report that does not
@@ -429,9 +433,13 @@ leave their bits set.
 
 From the first kept block, and again from a restart, every partition whose instance is present
 is confirmed within 8 overhead frames of its instance, that is ``64 x OH_SPACING`` of its blocks,
-plus 64 cycles. This holds when the present instances' numbers follow ``ALIGN_EXPECT`` in
-interleave order in all but one place. The partition that receives the instance at that place
-stays unconfirmed. Its ``ALIGN_ALARM`` bit is set when that instance carries a wrong number, and
+plus 64 cycles. This holds with three or more partitions provisioned when the present instances'
+numbers follow ``ALIGN_EXPECT`` in interleave order in all but one place. With two provisioned it
+also needs the instance at that place, if a provisioned partition receives it, to carry a number
+without an offset, and with one provisioned, a number with an offset. In every case the four
+numbers of ``ALIGN_EXPECT`` must share their upper six bits, and their lower two bits must count
+up by one from partition to partition, modulo 4, as the default's do. The partition that
+receives the instance at that place stays unconfirmed. Its ``ALIGN_ALARM`` bit is set when that instance carries a wrong number, and
 stays clear when it carries no markers, since the partition then makes no reports.
 
 Resets

@@ -129,7 +129,10 @@ module fxm_align (
   // ROTATION DECISION
   // Partition i is a candidate when its last two reports share an offset d other than 0. The
   // partitions that have reported since the earlier of the two are counted, and the top rotates
-  // by d when at most one of them has its last report elsewhere, with at least two at d then.
+  // by d when at most one of them has its last report elsewhere, with at least two at d when that
+  // one has an offset. A report without an offset cannot come from a rightly numbered instance
+  // that the right rotation delivers, so it leaves the rotation by d as the only numbering with
+  // one wrong place.
   logic [3:0] candidate;
   logic [3:0] rotates;
 
@@ -147,16 +150,18 @@ module fxm_align (
   for (genvar i = 0; i < 4; i++) begin : g_decision
     logic [3:0] at_offset;
     logic [3:0] elsewhere;
+    logic [3:0] elsewhere_known;  // elsewhere, with an offset
 
     always_comb begin
       for (int j = 0; j < 4; j++) begin
-        at_offset[j] = since_previous[i][j] & last_known[j] & (last_offset[j] == last_offset[i]);
-        elsewhere[j] = since_previous[i][j] & !(last_known[j] & (last_offset[j] == last_offset[i]));
+        at_offset[j]       = since_previous[i][j] & last_known[j] & (last_offset[j] == last_offset[i]);
+        elsewhere[j]       = since_previous[i][j] & !(last_known[j] & (last_offset[j] == last_offset[i]));
+        elsewhere_known[j] = since_previous[i][j] & last_known[j] & (last_offset[j] != last_offset[i]);
       end
     end
 
     assign candidate[i] = seen_twice[i] & last_known[i] & previous_known[i] & (last_offset[i] == previous_offset[i]) & (last_offset[i] != 2'd0);
-    assign rotates[i]   = candidate[i] & !two_or_more(elsewhere) & (!(|elsewhere) | two_or_more(at_offset));
+    assign rotates[i]   = candidate[i] & !two_or_more(elsewhere) & (!(|elsewhere_known) | two_or_more(at_offset));
   end
 
   always_comb begin

@@ -160,8 +160,10 @@ Known weaknesses, from the run records in `runs/`:
   of a transfer after a core reset ("Testbench and model findings").
 - No proof shows the justification step's restructured form equal to `acc + 2C - nP`
   ("Vole-FXM design review").
-- The alignment's promise holds when the present instances' numbers follow `ALIGN_EXPECT` in
-  all but one place.
+- The alignment's promise holds with three or more partitions provisioned when the present
+  instances' numbers follow `ALIGN_EXPECT` in all but one place, and with one or two provisioned
+  only under a further condition on the number at that place ("Vole-FXM interface", section
+  "Alignment at the top").
 
 ## Release 1.0
 
@@ -177,9 +179,10 @@ The clean run P11 and T14 at e8825fc built the same design again: the final DEF 
 both levels, their fast and slow views and every sign-off figure but the bench's run time equal
 those of P10 and T13.
 
-The RTL was frozen at commit dc2aa16. One change has been made since, to the holding register's
-assertion in `fxm_bank`, which sign-off's gate-level runs of the routed top fired before the
-first reset; the synthesized netlist is unchanged.
+Release 1.0's RTL is that of commit dc2aa16 with one change, to the holding register's assertion
+in `fxm_bank`, which sign-off's gate-level runs of the routed top fired before the first reset;
+the synthesized netlist is unchanged by it. The RTL on main has been mended since, as the first
+section says, and is not part of the release.
 
 ## Building
 
