@@ -1703,6 +1703,76 @@ module vole_fxm_tb;
     case_end(what);
   endtask
 
+  // Only partition 1 and one partner are provisioned, and they report two different offsets, so
+  // two numberings with one wrong place fit and neither may rotate.
+  task automatic two_numberings_case(input int partner, input logic [31:0] numbers, input string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [3:0]  mask;
+    int          start;
+    int          reached_cycle;
+    int          replacements [4];
+    bit          reached;
+    case_start(what);
+    for (int i = 0; i < 4; i++)
+      marker_number[i] = numbers[8 * i +: 8];
+    mask = 4'b0010 | 4'(1 << partner);
+    setup_frames(4'hF, 200, 8, 313, 4);
+    provision(mask);
+    reg_expect(ADDR_PROVISIONED, 32'(mask), {what, ": PROVISIONED"});
+    wait_cycles(16);
+    start_phy(1, LOAD_FULL, 1'b1);
+    mark_reference();
+
+    // no restart and no confirmation for twice the confirmation time
+    start = cycle;
+    reached_cycle = NEVER;
+    forever begin
+      reached = 1'b1;
+      for (int i = 0; i < 4; i++)
+        if (sent[i] - reference_sent[i] < 2 * 64 * 8)
+          reached = 1'b0;
+      if (reached && reached_cycle == NEVER)
+        reached_cycle = cycle;
+      if (reached && cycle >= reached_cycle + 128)
+        break;
+      reg_read_word(ADDR_ALIGN_STATUS, status);
+      if (status != 0) begin
+        fail($sformatf("%s: ALIGN_STATUS %h %0d cycles after the reference, 0 expected", what, status,
+                       cycle - start));
+        break;
+      end
+    end
+    $display("%s: ALIGN_STATUS %h %0d cycles after the reference", what, status, cycle - start);
+    reg_expect(ADDR_ALIGN_ALARM, 32'(mask), {what, ": ALIGN_ALARM"});
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p])
+        continue;
+      reg_read_word(part_addr(p, STATUS), data);
+      if (data[2:0] != 3'b010)
+        fail($sformatf("%s: partition %0d STATUS %h, lock SYNC and in_aligned low expected", what, p, data));
+    end
+
+    // both keep reporting mismatches and deliver replacement blocks only
+    for (int i = 0; i < 4; i++)
+      replacements[i] = replacement_blocks[i];
+    reg_write_word(ADDR_ALIGN_ALARM, 32'hF);
+    wait_cycles(2000);
+    reg_expect(ADDR_ALIGN_ALARM, 32'(mask), {what, ": ALIGN_ALARM after the clear"});
+    reg_expect(ADDR_ALIGN_STATUS, 0, {what, ": ALIGN_STATUS after the clear"});
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p])
+        continue;
+      if (own_blocks[p] != case_own[p])
+        fail($sformatf("%s: odu%0d delivered %0d blocks of its unconfirmed instance", what, p,
+                       own_blocks[p] - case_own[p]));
+      if (replacement_blocks[p] - replacements[p] < 313)
+        fail($sformatf("%s: odu%0d delivered %0d replacement blocks in 2000 cycles, at least 313 expected",
+                       what, p, replacement_blocks[p] - replacements[p]));
+    end
+    case_end(what);
+  endtask
+
   // Partition 3 is unprovisioned and silent. A phase slip of one, or a rewrite of ALIGN_EXPECT,
   // must still rotate the other three.
   task automatic silent_case(input bit rewrite, input string what);
@@ -1891,6 +1961,9 @@ module vole_fxm_tb;
     numbering_case(32'h8302_0100, 3, "numbers 0, 1, 2, 0x83");
     numbering_case(32'h0303_0100, 2, "numbers 0, 1, 3, 3");
     provisioned_pair_case("numbers 0, 0x83, 2, 3 with partitions 0 and 1 provisioned");
+    two_numberings_case(0, 32'h0302_0300, "numbers 0, 3, 2, 3 with partitions 0 and 1 provisioned");
+    two_numberings_case(2, 32'h0002_0100, "numbers 0, 1, 2, 0 with partitions 1 and 2 provisioned");
+    two_numberings_case(3, 32'h0302_0102, "numbers 2, 1, 2, 3 with partitions 1 and 3 provisioned");
     silent_case(1'b0, "phase slip with partition 3 unprovisioned");
     silent_case(1'b1, "ALIGN_EXPECT rewritten with partition 3 unprovisioned");
     markerless_case("phase slip with partition 3 provisioned and no markers on instance 3");
