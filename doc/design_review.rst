@@ -137,7 +137,9 @@ the column says so.
        the alarm bit set, and the other instances' blocks uninterrupted.
        ``vole_fxm_tb +test=reports``: one instance numbered wrongly for good (0x83, and a
        duplicated number), one rotation, the three healthy partitions confirmed and the faulty
-       one's alarm bit set.
+       one's alarm bit set. With two partitions provisioned, one report without an offset still
+       lets the other's offset rotate, and two known offsets that fit two numberings rotate
+       nothing.
    * - C2
      - After reset three starts in four are misaligned. With an offset of one, ``u_part0`` locks
        to instance 1, its fill reaches 512 in about 330 cycles, and ``odu0`` carries instance 1
