@@ -1,7 +1,7 @@
 Vole-FXM integration notes
 ==========================
 
-Vole-FXM is one hard block of 164.544 x 329.13 um, placed four times on the chip, once per
+Vole-FXM is one hard block of 164.112 x 328.32 um, placed four times on the chip, once per
 400GBASE-R PHY. It takes the PHY's eight-lane block bus on its west edge and drives four ODU4
 payload streams to the ODU framer on its east edge. Its ports, registers and resets are given in
 "Vole-FXM interface" and its structure, outline and budgets in "Vole-FXM specification".

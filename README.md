@@ -6,9 +6,8 @@ instances, strips pad blocks, deinterleaves the instances and delivers each one 
 payload grid to its ODU framer, with sigma-delta justification. The top level `vole_fxm` holds
 four copies of the hardened partition `fxm_part` and four 256x64 overhead SRAMs, and each
 partition holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7 at 1.0 GHz.
-The outlines follow the synthesized area: in run T20 the block is 164.112 x 328.32 um and the
-partition 131.328 x 62.37 um. `doc/specification.rst` derives them, with the figures of the RTL
-before the mends (164.544 x 329.13 and 130.896 x 62.640 um).
+The block is 164.112 x 328.32 um and the partition 131.328 x 62.37 um, as
+`doc/specification.rst` derives them from the synthesized area.
 
 ![vole_fxm, routed (run T20, not signed off)](runs/vole_fxm_overview.png)
 
