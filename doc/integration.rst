@@ -45,9 +45,9 @@ must capture on a clock aligned to the same arrival. The register port counts fr
 ``reg_clk`` arrival in the same way. These arrivals count from an ideal edge at the clock pin,
 with no driving cell, as the hand-off views do. The table gives the means over the top's
 registers of run T17, which were read with the SDC's BUFx4 driving cell on the pin and
-describe the RTL before the alignment and gate mends. Run T20 of this RTL, which is not signed
-off, states them from an ideal edge: ``core_clk`` 485.3 ps at SS and 301.6 ps at FF, ``reg_clk``
-106.0 and 64.5 ps (the stated latency of ``make integration-timing``). The figures of T17:
+describe the RTL before the alignment and gate mends. Run T22 of this RTL, which is not signed
+off, states them from an ideal edge: ``core_clk`` 483.2 ps at SS and 298.9 ps at FF, ``reg_clk``
+106.4 and 65.0 ps (the stated latency of ``make integration-timing``). The figures of T17:
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +67,11 @@ off, states them from an ideal edge: ``core_clk`` 485.3 ps at SS and 301.6 ps at
      - 78.2 ps
 
 The arrivals at every partition, register group and SRAM, early and late at SS and FF, are in
-"Vole-FXM clock latency", which ``make latency-table`` writes from the routed flat design. The
-largest insertion delay is 560.1 ps at SS and the skew across both levels 80.5 ps at SS and
-84.8 ps at FF (limits in "Vole-FXM specification", section "Clock distribution").
+"Vole-FXM clock latency", which ``make latency-table`` writes from the routed flat design, now
+from run T22. In T17 the largest insertion delay was 560.1 ps at SS and the skew across both
+levels 80.5 ps at SS and 84.8 ps at FF. In T22 they are 556.5 ps and 103.0 ps at SS, over the
+skew limit, and 63.1 ps of skew at FF (limits in "Vole-FXM specification", section "Clock
+distribution").
 
 Port budgets
 ------------

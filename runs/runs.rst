@@ -65,6 +65,11 @@ T20    vole_fxm  clean run on P23, FAIL (clocks) [38]_  +13.7     0         +7.6
 P24    fxm_part  ECO readings one corner each [39]_     --        --        --         --        --       --
 P25    fxm_part  ECO with the SDC after SPEF [40]_      +2.9      0         +3.5       --        0        1,642
 E15    vole_fxm  far-leaf strays, tree stage [41]_      --        --        --         --        --       --
+P26    fxm_part  clean run, SIGNOFF PASS [42]_          +2.9      0         +3.5       0         0        1,642
+T21    vole_fxm  clean run, stopped [42]_               --        --        --         --        --       --
+P27    fxm_part  clean run, SIGNOFF PASS [43]_          +2.9      0         +3.5       0         0        1,642
+T22    vole_fxm  clean run on P27, FAIL (slack) [43]_   -11.0     -25.7     -9.4       0         0        3,393
+E16    vole_fxm  targeted ECO of T22's misses [44]_     --        --        --         --        --       --
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -177,6 +182,15 @@ E15    vole_fxm  far-leaf strays, tree stage [41]_      --        --        --  
    eight threads on four cores (runs/closure.rst)
 .. [41] the top's tree stage of c691ac3 on T20's and on T18's scan databases, outside make: two
    registers of T20 and the one of T18 move to a nearer leaf (runs/closure.rst)
+.. [42] ``make signoff THREADS=8 RUN=T21 SIGNOFF_ARGS=--record`` of f4df0c8 in a clean clone with
+   an empty build folder, pinned to eleven cores; stopped after the partition's sign-off, since
+   the alignment's RTL changed (40ed2b1) before the top was built (runs/closure.rst)
+.. [43] ``make signoff THREADS=8 RUN=T22 SIGNOFF_ARGS=--record`` of aad15d4 in a clean clone with
+   an empty build folder; the partition's databases equal P26's byte for byte; the top's
+   sign-off fails ``slack`` alone (runs/closure.rst)
+.. [44] a delay cell at the failing SI pin and a stronger driver on the failing D pin's wire,
+   placed on T22's final ECO database with every other cell locked and only the touched nets
+   routed again, outside make (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
@@ -192,5 +206,8 @@ Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Pla
 ECO and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO
 route and the clean run" (P7 to P13, T11 to T16, E4 to E10), "Clean run T17: the trunk allowance
 at its routed figure, and flat timing's port references" (P14, T17, E11, E12), "Repair run
-T18: functional mends, the partition's routed ECO and the hand-off reference" (P15 to P19, T18), "Hold buffers and long nets" (P4, T10), "Testbench and
+T18: functional mends, the partition's routed ECO and the hand-off reference" (P15 to P19, T18),
+"Clean run T20: supply stacks in the SRAM channels, the scan enable's clusters and stray clock
+sinks" (P20 to P25, T19, T20, E13 to E15), "Clean run T22: the alignment mend laid out with
+both levels" (P26, P27, T21, T22, E16), "Hold buffers and long nets" (P4, T10), "Testbench and
 model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10 and T13).

@@ -9,31 +9,29 @@ partition holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7
 The block is 164.112 x 328.32 um and the partition 131.328 x 62.37 um, as
 `doc/specification.rst` derives them from the synthesized area.
 
-![vole_fxm, routed (run T20, not signed off)](runs/vole_fxm_overview.png)
+![vole_fxm, routed (run T22, not signed off)](runs/vole_fxm_overview.png)
 
 The RTL on this commit is not signed off. The alignment, overhead lock, PHY input gate and
-register bridge were mended after the last signed-off run (commit 53a8989 and earlier), and the
-top's hand-off views are now written without a port driving cell. The latest layout of the
-mended RTL is run T20: `make signoff THREADS=8 RUN=T20 SIGNOFF_ARGS=--record` of commit c94d8ef
-in a fresh clone with an empty build folder (partition P23, top T20), without a stop. Each level
-fails one sign-off check of its own, and the top's `levels` fails on the partition's verdict.
-P23 misses hold at FF by 3.1 ps on one scan input path (`scan_in[0]` to the first flop of chain
-0), and T20 reads 64.2 ps of clock slew at TT on one register clock pin (limit 60 ps). Every other check of both sign-off runs passes, among them the three that failed
-on the first layout (P18): the partition's static drop (now 0.366%), its clock slew (57.4 ps at
-TT) and the scan enable's slew (worst data slew 259.5 ps at SS). Every project check passes in
-the same run, among them the clock report (skew across both levels 70.1 ps at SS and 82.7 ps at
-FF, limit 100 ps) and flat timing in both modes. The table below gives these checks' figures
-from T20.
+register bridge were mended after the last signed-off run, and the top's hand-off views are
+written without a port driving cell. The latest layout of this RTL is run T22: `make signoff
+THREADS=8 RUN=T22 SIGNOFF_ARGS=--record` of commit aad15d4 in a fresh clone with an empty build
+folder, without a stop (partition P27, top T22). The partition passes sign-off with 28 checks.
+The top fails `slack` alone, by 9.4 ps of hold at FF on one scan stitch and 11.0 ps of setup in
+shift mode at SS on the reset bypass path, both into `u_deinterleave.part_valid[7]_reg`. Its
+other 28 checks pass, among them the clock slew that failed in T20 (now 48.0 ps at TT) and
+`levels`. Of the project checks, flat timing fails with the same two misses and the clock
+report fails on skew across both levels (103.0 ps at SS, limit 100 ps), because the routed
+trunk brings the partitions' clock pins about 65 ps earlier than in T20. Every other project
+check passes. The table below gives the figures of T22.
 
-Two commits after c94d8ef mend the two failures at their causes, and neither has gone through a
-whole run. The partition ECO reads the SDC again after the routed parasitics, so that its port
-budgets count from the register that sign-off takes (dd965d0); trial P25, P23's routed database
-through that ECO, passes every sign-off check of the partition but `record`, which compared with
-older figures. The top's tree moves a register that stands far from the other registers of its
-leaf to a nearer leaf of its own tree (c691ac3); the tree stage alone, on T20's scan database,
-moves the register that failed. Records: "Clean run T20: supply stacks in the SRAM channels, the
-scan enable's clusters and stray clock sinks" in `runs/closure.rst`, excerpts in
-`runs/T20_signoff.txt`. `runs/signoff.csv` holds T20's sign-off figures.
+Trial E16 put a delay cell at the failing scan input and a stronger driver on the failing
+register's D wire of T22's routed database, routing only the touched nets (0 violations). The
+flow then read both paths as met (+37.3 ps of hold, +17.6 ps of setup), with two smaller misses
+left (-6.2 ps of hold on another stitch, -1.8 ps of setup on the reset bypass paths into the
+register bridge). E16 is outside the flow and had no sign-off run; its scripts are in
+`runs/trials/E16` and run at commit 06d808c on a copy of T22's build. Records: "Clean run T22: the
+alignment mend laid out with both levels" in `runs/closure.rst`, excerpts in
+`runs/T22_signoff.txt`. `runs/signoff.csv` holds T22's sign-off figures.
 
 The last run that signed off is T17, of the RTL before the mends: `make fxm_part-views
 fxm_part-report fxm_part-picture THREADS=8` of commit bb5c8dd in a fresh clone with an empty
@@ -47,36 +45,35 @@ flat timing's port references" in `runs/closure.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | FAIL, 27 checks passed, `slack` failed: hold -3.1 ps at FF on `scan_in[0]` to `u_oh_lock.block_q[6]_reg/SI`; setup +2.1 ps (SS) | P23, `signoff run signoff/fxm_part.toml` |
-| SIGNOFF PASS, top | required | FAIL, 27 checks passed, `clocks` failed (clock slew 64.2 ps at TT on `u_compact.lane[310]_reg/CLK`, limit 60 ps) and `levels` on the partition's verdict; setup +28.9 ps (func, SS) and +13.7 ps (shift, SS), hold +7.6 ps (FF), DRC and LVS clean | T20, `signoff run signoff/vole_fxm.toml` |
-| the two failures above, mended at HEAD | required | partition: PASS of every check but `record` (setup +2.9 ps, hold +3.5 ps) on P23's routed database with the mended ECO; top: the tree stage moves the failing register, no route run | P25, E15 |
-| flat setup and hold, both levels, SS and FF | close | PASS: setup +46.2 ps (func) and +13.9 ps (shift) at SS, hold +7.6 ps (FF, both modes), 0 pins over the transition limit | T20, `make flat-timing` |
-| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 580.8 ps at SS | T20, `make clock-report` |
-| skew across both levels | at most 100 ps | 70.1 ps at SS, 82.7 ps at FF | T20, `make clock-report` |
-| hold buffers | under 10% of cell area | 7.09% of both levels | T20, `make clock-report` |
-| idle to full standard-cell power | at most 15% | partition 10.69%, top with partitions 11.53%, clock trees included | P23, T20, `make power-ratio` |
-| SLVT share | at most 35% | partition 7.5% (944 of 12,640 standard cells), top 3.5% (850 of 23,999) | P23, T20, `make vt-share` |
-| IR drop, partition and top | 0.5% and 2.5% (estimates) | partition 0.364% VDD, 0.366% VSS, top 1.10% VDD, 1.05% VSS (estimates) | P23, T20 |
-| partition utilization at the start | 54% | 53.97% (cells and macros over core), free-row density 39.4% | P14 floorplan |
-| die area | at most 8,200 and 54,160 um2 | 8,190.9 and 53,881 um2 | P23, T20, sign-off goals |
-| size, placed cells of both levels | 112,000 estimated | 74,559 standard cells (4 x 12,640 + 23,999), routed | P23, T20 |
-| workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | T20, sign-off bench |
-| mutants caught | 85% of 30, 70% of 20 control | partition 29 of 30, 19 of 20 control, top 29 of 30, 17 of 20 control | T20, sign-off mutants |
-| coverage | 90% of lines and branches | partition lines 99.5%, branches 99.6%, top lines 99.5%, branches 98.6% | T20, sign-off coverage |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top, the partition netlist in every copy; the moved-SI case fails on its chain | T20, `make scan-shift` |
-| no unknown control output after reset | none | no unknown control output in 400 cycles | T20, `make xprop` |
-| chip-level timing of the edges, hand-off Liberty | no negative slack | PASS in both modes at SS and FF, worst setup +163.1 ps (`odu1_block`, func SS), worst hold +27.9 ps (`reg_wdata`, FF); the latency moved by 100 ps fails | T20, `make integration-timing` |
-| hand-off views | every view, SDC replayed alike | 31 files, every mode and corner replayed alike | T20, `make handoff` |
+| SIGNOFF PASS, partition, both modes, SS/TT/FF | required | PASS, 28 checks passed; setup +2.9 ps (SS), hold +3.5 ps (FF), clock slew 58.3 ps (TT) | P27, `signoff run signoff/fxm_part.toml` |
+| SIGNOFF PASS, top | required | FAIL, 28 checks passed, `slack` failed: hold -9.4 ps at FF on `u_deinterleave.part_block[45]_reg/QN` to `u_deinterleave.part_valid[7]_reg/SI` (2 endpoints) and setup -11.0 ps in shift mode at SS on `core_rst_n` to `u_deinterleave.part_valid[7]_reg/D` (12 endpoints); setup +41.0 ps (func, SS), clock slew 48.0 ps (TT), DRC and LVS clean | T22, `signoff run signoff/vole_fxm.toml` |
+| the top's two worst misses, targeted ECO | required | both met in the flow's reading (+37.3 ps hold, +17.6 ps setup), 0 route violations; -6.2 ps of hold and -1.8 ps of shift setup left elsewhere; no sign-off run | E16, outside make |
+| flat setup and hold, both levels, SS and FF | close | FAIL: setup +41.0 ps (func) and -11.0 ps (shift) at SS, hold -9.4 ps at FF in both modes, 0 pins over the transition limit | T22, `make flat-timing` |
+| insertion delay, core_clk pin to every flop and SRAM | at most 600 ps | 556.5 ps at SS | T22, `make clock-report` |
+| skew across both levels | at most 100 ps | FAIL: 103.0 ps at SS, 63.1 ps at FF | T22, `make clock-report` |
+| hold buffers | under 10% of cell area | 6.93% of both levels | T22, `make clock-report` |
+| idle to full standard-cell power | at most 15% | partition 10.78%, top with partitions 11.52%, clock trees included | P27, T22, `make power-ratio` |
+| SLVT share | at most 35% | partition 7.5% (944 of 12,661 standard cells), top 3.5% (835 of 23,742) | P27, T22, `make vt-share` |
+| IR drop, partition and top | 0.5% and 2.5% (estimates) | partition 0.365% VDD, 0.365% VSS, top 1.15% VDD, 1.05% VSS (estimates) | P27, T22 |
+| partition utilization at the start | 54% | 53.8% (cells and macros over core), free-row density 38.7% | P27 floorplan |
+| die area | at most 8,200 and 54,160 um2 | 8,190.9 and 53,881 um2 | P27, T22, sign-off goals |
+| size, placed cells of both levels | 112,000 estimated | 74,386 standard cells (4 x 12,661 + 23,742), routed | P27, T22 |
+| workload throughput | at least 1,562 blocks per kcycle | 1,562 at both levels | T22, sign-off bench |
+| mutants caught | 85% of 30, 70% of 20 control | partition 29 of 30, 19 of 20 control, top 29 of 30, 17 of 20 control | T22, sign-off mutants |
+| coverage | 90% of lines and branches | partition lines 99.5%, branches 99.6%, top lines 99.5%, branches 98.6% | T22, sign-off coverage |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top, the partition netlist in every copy; the moved-SI case fails on its chain | T22, `make scan-shift` |
+| no unknown control output after reset | none | no unknown control output in 400 cycles | T22, `make xprop` |
+| chip-level timing of the edges, hand-off Liberty | no negative slack | PASS in both modes at SS and FF, worst setup +175.9 ps (`scan_out`, func SS), worst hold +15.5 ps (`scan_out`, FF); the latency moved by 100 ps fails | T22, `make integration-timing` |
+| hand-off views | every view, SDC replayed alike | 31 files, every mode and corner replayed alike | T22, `make handoff` |
 
 ## Closed and open
 
 Closed on T17, for the RTL before the mends: sign-off of the partition and of the top, and every
 project check.
 
-Closed in T20, for this RTL: every project check (flat timing in both modes, the clock report
-with skew and insertion, scan shift, power ratio, the four-state run, the hand-off views and the
-chip-level timing of the edges, hold buffers, SLVT share), and every sign-off check of both
-levels but the two named above.
+Closed in T22, for this RTL: sign-off of the partition (P27), every sign-off check of the top but
+`slack`, and every project check but flat timing and the clock report's skew. In T20 the clock
+report and flat timing had passed on the layout before the last alignment mend.
 
 On this commit:
 
@@ -85,8 +82,10 @@ On this commit:
   the PHY input gate (a 4,200-cycle drain window after the last clear) and the register bridge
   (`reg_ack` low from the assertion of `reg_rst_n`), each with a test in the project's
   testbenches that fails on the RTL before the mend. The top bench also keeps a partition
-  provisioned while its instance's markers stop. Both benches pass with coverage and mutants in
-  the sign-off command's function checks of P23 and T20 and in CI.
+  provisioned while its instance's markers stop, and provisions two partitions at a time, with
+  one report without an offset (which rotates) and with two known offsets that fit two numberings
+  (which do not). Both benches pass with coverage and mutants in the sign-off command's function
+  checks of P27 and T22 and in CI.
 - The top's timing views and hand-off are written without a port driving cell, and the
   port-register latency stated to the chip team counts from the same ideal edge at each clock
   pin (`doc/integration.rst`). The hand-off refuses a view or hand-off SDC that sets a driving
@@ -98,13 +97,15 @@ On this commit:
   15 um), the partition gives each SRAM clock pin its own buffer beside the channel's supply
   stack, and the top moves stray registers to a nearer leaf of their own tree.
 
-Open: a layout of this RTL that passes sign-off at both levels, from one whole `make signoff` of
-one commit from an empty build folder. The mends of T20's two failures (dd965d0, c691ac3) are
-checked only by trial P25 (the partition's sign-off on P23's routed database) and by the top's
-tree stage alone; no top has been built on them.
+Open: a layout of this RTL that passes sign-off at both levels and every project check, from one
+whole `make signoff` of one commit from an empty build folder. T22's misses are not mended in the
+flow; trial E16 shows that a targeted ECO meets the two worst paths, and the skew needs the trunk
+allowance to follow the routed trunk.
 
 Open items stand in `signoff/pending`:
 
+- `vole_fxm:slack`: T22's hold miss at FF (-9.4 ps, 2 endpoints) and setup miss in shift mode at
+  SS (-11.0 ps, 12 endpoints), with the paths named above.
 - `eco_incremental`: the flow's ECO stage routes every signal net again from the route stage's
   guides. The incremental route runs as a target of its own (`make vole_fxm-eco-incremental`)
   and routed clean in trial E10, but the flow does not use it. What moved the partition pins'
@@ -127,26 +128,23 @@ Known weaknesses, from the run records in `runs/`:
 - The top's ECO routes every signal net again after its repair (about 70 minutes in T16 and
   T17), from the route stage's guides. The trunk nets keep their wires but not their coupling,
   so the partition pins' clock arrivals move after the trunk was balanced (by up to 16 ps in
-  T14, 10.3 ps in T16 and 1.9 ps in T17). The four pins arrive 19.4 ps apart in T17 (270.5 to
-  290.0 ps at SS after the ECO).
-- Hold at FF: +7.6 ps at the top in T20 (sign-off and flat timing), -3.1 ps in P23 and +3.5 ps in
-  trial P25. Every flow session but the partition ECO reads the SDC before the routed
-  parasitics, so it counts the port budgets from another register than sign-off (the
-  partition's views and final report, and the top's ECO, whose margins allow for it).
-- The partition's clock slew is 57.4 ps at TT in P23 and 58.3 ps in P25, against a limit of
-  60 ps.
-- The worst data slew at the top is 284.0 ps at SS (`_20250_/A1`, T20), over the aim of 250 ps.
-  Inside the partition sign-off reads 259.5 ps (P23) and 283 ps (P25).
-- Top setup at SS is +28.9 ps in functional mode (`u_reg_bridge.command_addr[10]_reg` to
-  `u_reg_bridge.answer[31]_reg`) and +13.7 ps in shift mode (`core_rst_n` to
-  `u_deinterleave.part_valid[7]_reg`) in T20.
+  T14, 10.3 ps in T16 and 1.9 ps in T17). The four pins arrive 24.6 ps apart in T22 (222.8 to
+  247.4 ps at SS after the ECO, 15.8 ps apart before it).
+- Hold at FF: +3.5 ps in P27, -9.4 ps at the top in T22 (+7.6 ps in T20). Every flow session but
+  the partition ECO reads the SDC before the routed parasitics, so it counts the port budgets
+  from another register than sign-off (the partition's views and final report, and the top's
+  ECO, whose margins allow for it).
+- The partition's clock slew is 58.3 ps at TT in P27, against a limit of 60 ps.
+- The worst data slew at the top is 270.6 ps at SS (`_20499_/B2`, T22), over the aim of 250 ps.
+  Inside the partition sign-off reads 283.9 ps at FF (P27).
+- Top setup at SS is +41.0 ps in functional mode (`u_compact.start_out_reg` to
+  `u_deinterleave.part_block[315]_reg`) in T22.
 - The chip-level timing of the edges reads under flat timing on the outputs: in T20 by 66 ps of
   setup and 27 ps of hold at SS (T18: about 45 ps of both), and by 58 ps of setup at FF. In a
   session on T18's hand-off, 24.3 ps of it at SS (15.0 ps at FF) was the on-chip derate that the
   chip-level session puts on the stated latency of the outside clock buffers, which flat timing
   does not put on a common clock path. The rest comes from the block's model arcs and was not
   analysed further.
-- `doc/specification.rst` derives the outlines and the size from the RTL before the mends.
 - Hold repair at both levels places more cells than the routed design needs. The fixes at the
   cause listed in "Hold buffers and long nets" (repair by path kind after routing, a minimum
   input delay on the PHY and `in_` ports, an FF view of the SRAMs) were not run.
