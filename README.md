@@ -106,6 +106,8 @@ Open items stand in `signoff/pending`:
 
 - `vole_fxm:slack`: T22's hold miss at FF (-9.4 ps, 2 endpoints) and setup miss in shift mode at
   SS (-11.0 ps, 12 endpoints), with the paths named above.
+- `clock_skew`: the clock report's skew across both levels in T22, 103.0 ps at SS against
+  100 ps; flat timing fails in the same run with the `slack` misses.
 - `eco_incremental`: the flow's ECO stage routes every signal net again from the route stage's
   guides. The incremental route runs as a target of its own (`make vole_fxm-eco-incremental`)
   and routed clean in trial E10, but the flow does not use it. What moved the partition pins'
