@@ -167,7 +167,7 @@ vole_fxm-overview: runs/vole_fxm_overview.png
 .PHONY: vole_fxm-eco
 vole_fxm-eco: $(VOLE_DIR)/route/eco.odb
 $(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VOLE_FLOW)/eco_finish.tcl \
-    $(VOLE_FLOW)/fill.tcl flow/common/extract.tcl
+    $(VOLE_FLOW)/eco_lib.tcl $(VOLE_FLOW)/clock_trim.tcl $(VOLE_FLOW)/fill.tcl flow/common/extract.tcl
 	$(VOLE_ENV) INPUT=$< OUTPUT_DIR=$(@D)/eco_before $(VOLE_OPENROAD) -log $(@D)/eco_extract.log flow/common/extract.tcl
 	$(VOLE_ENV) INPUT=$< SPEF_DIR=$(@D)/eco_before ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) \
 	  -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
@@ -181,7 +181,8 @@ $(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VO
 VOLE_ECO_INCREMENTAL := $(VOLE_DIR)/route/eco_incremental
 VOLE_ECO_TRIES := 4
 vole_fxm-eco-incremental: $(VOLE_ECO_INCREMENTAL)/eco.odb
-$(VOLE_ECO_INCREMENTAL)/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VOLE_FLOW)/eco_route.tcl \
+$(VOLE_ECO_INCREMENTAL)/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VOLE_FLOW)/eco_lib.tcl \
+    $(VOLE_FLOW)/clock_trim.tcl $(VOLE_FLOW)/eco_route.tcl \
     $(VOLE_FLOW)/eco_finish.tcl $(VOLE_FLOW)/fill.tcl flow/common/extract.tcl
 	mkdir -p $(@D)
 	$(VOLE_ENV) INPUT=$< OUTPUT_DIR=$(@D)/eco_before $(VOLE_OPENROAD) -log $(@D)/eco_extract.log flow/common/extract.tcl
@@ -204,8 +205,34 @@ vole_fxm-eco-vt: $(VOLE_DIR)/route/eco_vt.odb
 $(VOLE_DIR)/route/eco_vt.odb: $(VOLE_DIR)/route/eco.odb $(VOLE_FLOW)/eco_vt.tcl
 	$(VOLE_ENV) INPUT=$< $(VOLE_OPENROAD) -log $(@D)/eco_vt.log $(VOLE_FLOW)/eco_vt.tcl
 
+# FIX STAGE
+# The setup and hold misses that the ECO's route and the flavour swaps leave are repaired on
+# the parasitics extracted after that route, and only the changed nets are routed again, each
+# try of the route in a session of its own as in the incremental ECO route above. With nothing
+# to mend, the flavour swaps' database and parasitics go on as they are.
+.PHONY: vole_fxm-eco-fix
+VOLE_FIX := $(VOLE_DIR)/route/fix
+vole_fxm-eco-fix: $(VOLE_FIX)/eco.odb
+$(VOLE_FIX)/eco.odb: $(VOLE_DIR)/route/eco_vt.odb $(VOLE_FLOW)/eco_fix.tcl $(VOLE_FLOW)/eco_lib.tcl \
+    $(VOLE_FLOW)/eco_route.tcl $(VOLE_FLOW)/eco_finish.tcl $(VOLE_FLOW)/fill.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(VOLE_ENV) INPUT=$< SPEF=$(VOLE_DIR)/route/eco_after.spef REPORT_DIR=$(@D) $(VOLE_OPENROAD) \
+	  -log $(@D)/fix.log $(VOLE_FLOW)/eco_fix.tcl
+	if [ ! -f $(@D)/eco_placed.odb ]; then \
+	  cp $(VOLE_DIR)/route/eco_after.spef $(@D)/eco_after.spef && cp $< $@; exit $$?; \
+	fi; \
+	for try in $$(seq $(VOLE_ECO_TRIES)); do \
+	  $(VOLE_ENV) INPUT=$(@D)/eco_placed.odb STOP_NETS=$(@D)/stop_nets.txt REPORT_DIR=$(@D) \
+	    ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco_route_$$try.log $(VOLE_FLOW)/eco_route.tcl; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "Fix stage route stopped $(VOLE_ECO_TRIES) times"; exit 1
+
 # FINAL DATABASE, DEF AND NETLIST
-$(VOLE_FINAL)/final.odb: $(VOLE_DIR)/route/eco_vt.odb flow/common/final.tcl
+$(VOLE_FINAL)/final.odb: $(VOLE_FIX)/eco.odb flow/common/final.tcl
 	mkdir -p $(@D)
 	$(VOLE_ENV) INPUT=$< OUTPUT_DIR=$(@D) $(VOLE_OPENROAD) -log $(@D)/final.log flow/common/final.tcl
 
