@@ -70,6 +70,9 @@ T21    vole_fxm  clean run, stopped [42]_               --        --        --  
 P27    fxm_part  clean run, SIGNOFF PASS [43]_          +2.9      0         +3.5       0         0        1,642
 T22    vole_fxm  clean run on P27, FAIL (slack) [43]_   -11.0     -25.7     -9.4       0         0        3,393
 E16    vole_fxm  targeted ECO of T22's misses [44]_     --        --        --         --        --       --
+E17    vole_fxm  clock trim, fix stage, on T22 [45]_    +14.4     0         +5.8       --        0        3,394
+P28    fxm_part  clean run, SIGNOFF PASS [46]_          +2.9      0         +3.5       0         0        1,642
+T23    vole_fxm  clean run on P28, SIGNOFF PASS [46]_   +14.4     0         +5.8       0         0        3,394
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -191,6 +194,14 @@ E16    vole_fxm  targeted ECO of T22's misses [44]_     --        --        --  
 .. [44] a delay cell at the failing SI pin and a stronger driver on the failing D pin's wire,
    placed on T22's final ECO database with every other cell locked and only the touched nets
    routed again, outside make (runs/closure.rst)
+.. [45] ``make clock-report flat-timing THREADS=8 RUN=E17`` of a65603b on a copy of T22's build,
+   from the routed database on (the ECO with the partition clock trim, the flavour swaps, the fix
+   stage, the final stages and both project checks); flat timing's figures. E17a ran the fix stage
+   alone on T22's flavour-swapped database at three threads (runs/closure.rst)
+.. [46] ``make signoff THREADS=8 RUN=T23 SIGNOFF_ARGS=--record`` of a65603b in a clean clone with
+   an empty build folder; P28's final DEF equals P27's byte for byte; the run's own sign-off of
+   the top failed ``slack`` only on the stale pending row ``vole_fxm:slack``, and ``signoff run``
+   at aadffeb, which removes it, passes on T23's databases (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
@@ -209,5 +220,6 @@ at its routed figure, and flat timing's port references" (P14, T17, E11, E12), "
 T18: functional mends, the partition's routed ECO and the hand-off reference" (P15 to P19, T18),
 "Clean run T20: supply stacks in the SRAM channels, the scan enable's clusters and stray clock
 sinks" (P20 to P25, T19, T20, E13 to E15), "Clean run T22: the alignment mend laid out with
-both levels" (P26, P27, T21, T22, E16), "Hold buffers and long nets" (P4, T10), "Testbench and
+both levels" (P26, P27, T21, T22, E16), "Clean run T23: the partition clock trim on the routed
+trunk, and the fix stage" (E17, P28, T23), "Hold buffers and long nets" (P4, T10), "Testbench and
 model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10 and T13).

@@ -15,16 +15,16 @@ fxm_part,wire_length_um,103023
 vole_fxm,bench_blocks_per_kcycle,1562
 vole_fxm,bench_full_load_from_ns,16427
 vole_fxm,bench_full_load_to_ns,22207
-vole_fxm,cell_area_um2,3392.85
+vole_fxm,cell_area_um2,3393.9
 vole_fxm,core_area_um2,52820.3
 vole_fxm,die_area_um2,53881.3
 vole_fxm,excepted_endpoints,1460
 vole_fxm,exceptions,11
-vole_fxm,hold_slack_ns,-0.009395
+vole_fxm,hold_slack_ns,0.005788
 vole_fxm,max_delays_ns,1
 vole_fxm,period_ns,1
-vole_fxm,power_mw,296.612
-vole_fxm,setup_slack_ns,-0.011015
+vole_fxm,power_mw,296.626
+vole_fxm,setup_slack_ns,0.014366
 vole_fxm,synth_cells,17077
 vole_fxm,timed_endpoints,21172
-vole_fxm,wire_length_um,320060
+vole_fxm,wire_length_um,319924
