@@ -6,11 +6,11 @@ Vole-FXM is one hard block of 164.112 x 328.32 um, placed four times on the chip
 payload streams to the ODU framer on its east edge. Its ports, registers and resets are given in
 "Vole-FXM interface" and its structure, outline and budgets in "Vole-FXM specification".
 
-The views handed over come from the final run, P14 for the partition ``fxm_part`` and T17 for
-the top ``vole_fxm`` with its four partition copies. Its sign-off verdict is
-SIGNOFF PASS with 29 checks passed for the top
-and SIGNOFF PASS with 28 checks passed for the
-partition ("Vole-FXM specification", section "Sign-off").
+The views handed over come from the final run, P28 for the partition ``fxm_part`` and T23 for
+the top ``vole_fxm`` with its four partition copies, of the RTL with the alignment, overhead
+lock, input gate and register bridge mends. Its sign-off verdict is SIGNOFF PASS with 29 checks
+passed for the top and SIGNOFF PASS with 28 checks passed for the partition ("Vole-FXM
+specification", section "Sign-off").
 
 Placement
 ---------
@@ -44,10 +44,8 @@ that arrives at its registers this much after the ``core_clk`` pin of the block,
 must capture on a clock aligned to the same arrival. The register port counts from the mean
 ``reg_clk`` arrival in the same way. These arrivals count from an ideal edge at the clock pin,
 with no driving cell, as the hand-off views do. The table gives the means over the top's
-registers of run T17, which were read with the SDC's BUFx4 driving cell on the pin and
-describe the RTL before the alignment and gate mends. Run T22 of this RTL, which is not signed
-off, states them from an ideal edge: ``core_clk`` 483.2 ps at SS and 298.9 ps at FF, ``reg_clk``
-106.4 and 65.0 ps (the stated latency of ``make integration-timing``). The figures of T17:
+registers of the signed-off run T23, as its hand-off states them (``clock_arrival.tsv`` of
+``make handoff``, the stated latency of ``make integration-timing``):
 
 .. list-table::
    :header-rows: 1
@@ -57,20 +55,19 @@ off, states them from an ideal edge: ``core_clk`` 483.2 ps at SS and 298.9 ps at
      - ``core_clk``
      - ``reg_clk``
    * - SS
-     - 470.7 ps
-     - 132.5 ps
+     - 482.9 ps
+     - 106.5 ps
    * - TT
-     - 354.7 ps
-     - 97.5 ps
+     - 365.9 ps
+     - 79.9 ps
    * - FF
-     - 288.1 ps
-     - 78.2 ps
+     - 298.8 ps
+     - 65.0 ps
 
 The arrivals at every partition, register group and SRAM, early and late at SS and FF, are in
 "Vole-FXM clock latency", which ``make latency-table`` writes from the routed flat design, now
-from run T22. In T17 the largest insertion delay was 560.1 ps at SS and the skew across both
-levels 80.5 ps at SS and 84.8 ps at FF. In T22 they are 556.5 ps and 103.0 ps at SS, over the
-skew limit, and 63.1 ps of skew at FF (limits in "Vole-FXM specification", section "Clock
+from run T23. In T23 the largest insertion delay is 567.7 ps at SS, and the skew across both
+levels 76.1 ps at SS and 73.6 ps at FF (limits in "Vole-FXM specification", section "Clock
 distribution").
 
 Port budgets
@@ -202,9 +199,8 @@ Note these points about them:
   reference register and its early and late arrival.
 - ``manifest.tsv`` lists every file with its kind, level, corner, mode, size, SHA-256, the commit
   and whether the checkout was clean, and the run. On the final run it lists
-  31 files from commit 9a0f28b for run T17, marked as not clean: the run had written its
-  figures to runs/signoff.csv and its pictures and partition budget table into the checkout
-  before the hand-off.
+  31 files from commit a65603b for run T23, marked as not clean: the run had written its
+  figures to runs/signoff.csv and its pictures into the checkout before the hand-off.
 - The fakeram macros have no layout in the kit, so they are empty cells in the GDS, and a layout
   check sees only their LEF pins. The top's GDS holds the partition's GDS four times.
 - The SRAM timing views are typical only, so timing at the SRAM pins is an estimate at every
