@@ -17,7 +17,9 @@ without a stop. The partition P28 gives `SIGNOFF PASS fxm_part: 28 passed`. The 
 sign-off of the top failed `slack` only on the pending row `vole_fxm:slack`, under which nothing
 failed any more; commit aadffeb removes that row, and `signoff run signoff/vole_fxm.toml` at
 aadffeb on T23's databases gives `SIGNOFF PASS vole_fxm: 29 passed`. Every project check passes
-in the same run. The table below gives the figures of P28 and T23. The commits after aadffeb
+in the same run. At commit 32d0298, with the records committed, `signoff run` on T23's build
+without `--record`, which then compares the figures with `runs/signoff.csv`, gives `SIGNOFF PASS
+fxm_part: 29 passed` and `SIGNOFF PASS vole_fxm: 30 passed`. The table below gives the figures of P28 and T23. The commits after aadffeb
 change only documents, records and `signoff/pending`.
 
 T23 is the first run with two stages that mend T22's misses at their cause: the ECO stage trims
