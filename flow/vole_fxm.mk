@@ -180,6 +180,18 @@ $(VOLE_DIR)/route/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VO
 .PHONY: vole_fxm-eco-incremental
 VOLE_ECO_INCREMENTAL := $(VOLE_DIR)/route/eco_incremental
 VOLE_ECO_TRIES := 4
+# The route of an ECO database ($(@D)/eco_placed.odb) with its retries, for the target's folder:
+# a try that exits with status 3 has named a net to take out, and the next try starts again.
+define vole_eco_route
+for try in $$(seq $(VOLE_ECO_TRIES)); do \
+	  $(VOLE_ENV) INPUT=$(@D)/eco_placed.odb STOP_NETS=$(@D)/stop_nets.txt REPORT_DIR=$(@D) \
+	    ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco_route_$$try.log $(VOLE_FLOW)/eco_route.tcl; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "$(1) stopped $(VOLE_ECO_TRIES) times"; exit 1
+endef
 vole_fxm-eco-incremental: $(VOLE_ECO_INCREMENTAL)/eco.odb
 $(VOLE_ECO_INCREMENTAL)/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tcl $(VOLE_FLOW)/eco_lib.tcl \
     $(VOLE_FLOW)/clock_trim.tcl $(VOLE_FLOW)/eco_route.tcl \
@@ -189,14 +201,7 @@ $(VOLE_ECO_INCREMENTAL)/eco.odb: $(VOLE_DIR)/route/route.odb $(VOLE_FLOW)/eco.tc
 	$(VOLE_ENV) INPUT=$< SPEF_DIR=$(@D)/eco_before ECO_ROUTE=incremental REPORT_DIR=$(@D) $(VOLE_OPENROAD) \
 	  -log $(@D)/eco.log $(VOLE_FLOW)/eco.tcl
 	rm -f $(@D)/stop_nets.txt
-	for try in $$(seq $(VOLE_ECO_TRIES)); do \
-	  $(VOLE_ENV) INPUT=$(@D)/eco_placed.odb STOP_NETS=$(@D)/stop_nets.txt REPORT_DIR=$(@D) \
-	    ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco_route_$$try.log $(VOLE_FLOW)/eco_route.tcl; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ]; then exit 0; fi; \
-	  if [ $$status -ne 3 ]; then exit $$status; fi; \
-	done; \
-	echo "ECO route stopped $(VOLE_ECO_TRIES) times"; exit 1
+	$(call vole_eco_route,ECO route)
 
 # THRESHOLD VOLTAGE SWAPS
 # The last setup, slew and hold misses are mended by flavour swaps alone, which keep the wires.
@@ -222,14 +227,7 @@ $(VOLE_FIX)/eco.odb: $(VOLE_DIR)/route/eco_vt.odb $(VOLE_FLOW)/eco_fix.tcl $(VOL
 	if [ ! -f $(@D)/eco_placed.odb ]; then \
 	  cp $(VOLE_DIR)/route/eco_after.spef $(@D)/eco_after.spef && cp $< $@; exit $$?; \
 	fi; \
-	for try in $$(seq $(VOLE_ECO_TRIES)); do \
-	  $(VOLE_ENV) INPUT=$(@D)/eco_placed.odb STOP_NETS=$(@D)/stop_nets.txt REPORT_DIR=$(@D) \
-	    ROUTE_THREADS=$(VOLE_ROUTE_THREADS) $(VOLE_OPENROAD) -log $(@D)/eco_route_$$try.log $(VOLE_FLOW)/eco_route.tcl; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ]; then exit 0; fi; \
-	  if [ $$status -ne 3 ]; then exit $$status; fi; \
-	done; \
-	echo "Fix stage route stopped $(VOLE_ECO_TRIES) times"; exit 1
+	$(call vole_eco_route,Fix stage route)
 
 # FINAL DATABASE, DEF AND NETLIST
 $(VOLE_FINAL)/final.odb: $(VOLE_FIX)/eco.odb flow/common/final.tcl

@@ -51,10 +51,26 @@ proc view_clock_tree_path { lib_file } {
 proc mean { values } {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
-# CLOCK ARRIVALS
-# Late arrival of the core clock at each partition clock pin and its range at the top's own
-# register and SRAM clock pins, at the first corner, as a record of the trunk's balance.
-proc report_clock_arrivals { } {
+# PARTITION INTERNAL LATENCY
+# Min and max clock tree path of the partition's clk pin from its slow view, and their mid with
+# the SDC's late cell derate, since the view's figures carry no derate while arrivals in a
+# session carry the SDC's late cell and net derate, as the flat clock report does.
+proc partition_internal_latency { } {
+  global partition
+  lassign [view_clock_tree_path $::env(PART_VIEWS)/${partition}_slow.lib] internal_min internal_max
+  set handle [open $::env(SDC_FILE)]
+  set sdc_text [read $handle]
+  close $handle
+  if { ![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay$} $sdc_text -> late_derate] } {
+    puts "Error: no late cell derate found in $::env(SDC_FILE)"
+    exit 1
+  }
+  return [list $internal_min $internal_max [expr {$late_derate * ($internal_min + $internal_max) / 2.0}]]
+}
+
+# TOP CLOCK ARRIVALS
+# Late arrivals of the core clock at the top's own register and SRAM clock pins, sorted
+proc top_clock_arrivals { } {
   global clock_port partition sram_master
   set late {}
   foreach pin [all_registers -clock $clock_port -edge_triggered -clock_pins] {
@@ -65,7 +81,15 @@ proc report_clock_arrivals { } {
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == clk"] {
     lappend late [get_property $pin arrival_max_rise]
   }
-  set late [lsort -real $late]
+  return [lsort -real $late]
+}
+
+# CLOCK ARRIVALS
+# Late arrival of the core clock at each partition clock pin and its range at the top's own
+# register and SRAM clock pins, at the first corner, as a record of the trunk's balance.
+proc report_clock_arrivals { } {
+  global partition
+  set late [top_clock_arrivals]
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == clk"] {
     puts [format "clock arrival at %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }

@@ -13,40 +13,16 @@
 # arrivals. Delay buffers go between the tap buffer and the partition clock pin, so that no
 # routed trunk net changes its pins. A pin already later than its target keeps its latency.
 #
-# Needs: clock_sinks.tcl's procs, $partition, $sram_master, $clock_port, the routed parasitics.
+# Needs: clock_sinks.tcl's procs and the routed parasitics.
 
 set trim_buffer BUFx4_ASAP7_75t_L
 set trim_max_stages 6
 set trim_first_step 26.0             ;# one delay buffer at the slow corner, as in the tree stage
-set trim_corner [lindex $corners 0]
 
-lassign [view_clock_tree_path $::env(PART_VIEWS)/${partition}_slow.lib] trim_internal_min trim_internal_max
-set handle [open $::env(SDC_FILE)]
-set trim_sdc_text [read $handle]
-close $handle
-if { ![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay$} $trim_sdc_text -> trim_late_derate] } {
-  puts "Error: no late cell derate found in $::env(SDC_FILE)"
-  exit 1
-}
-set trim_internal_mid [expr {$trim_late_derate * ($trim_internal_min + $trim_internal_max) / 2.0}]
-
-# Late arrivals at the top's own register and SRAM clock pins
-proc trim_top_range { } {
-  global clock_port partition sram_master
-  set late {}
-  foreach pin [all_registers -clock $clock_port -edge_triggered -clock_pins] {
-    if { [get_property [get_cells -of_objects $pin] ref_name] ne $partition } {
-      lappend late [get_property $pin arrival_max_rise]
-    }
-  }
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == clk"] {
-    lappend late [get_property $pin arrival_max_rise]
-  }
-  set late [lsort -real $late]
-  return [list [lindex $late 0] [lindex $late end]]
-}
-
-lassign [trim_top_range] trim_top_min trim_top_max
+lassign [partition_internal_latency] trim_internal_min trim_internal_max trim_internal_mid
+set trim_late [top_clock_arrivals]
+set trim_top_min [lindex $trim_late 0]
+set trim_top_max [lindex $trim_late end]
 if { ![string is double -strict $trim_top_min] || ![string is double -strict $trim_top_max] } {
   puts "Error: clock trim found no clock arrival at the top's registers"
   exit 1

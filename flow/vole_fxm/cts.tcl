@@ -320,17 +320,7 @@ global_connect
 # latency plus the partition's internal latency from its view, by delay buffers ahead of the
 # tap and leaf buffers. Leaves already later than the target keep their latency.
 set_propagated_clock [all_clocks]
-lassign [view_clock_tree_path $::env(PART_VIEWS)/${partition}_slow.lib] internal_min internal_max
-# The view's figures carry no derate, while the arrivals here carry the SDC's late cell and net
-# derate, as the flat clock report does.
-set handle [open $::env(SDC_FILE)]
-set sdc_text [read $handle]
-close $handle
-if { ![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay$} $sdc_text -> late_derate] } {
-  puts "Error: no late cell derate found in $::env(SDC_FILE)"
-  exit 1
-}
-set internal_mid [expr {$late_derate * ($internal_min + $internal_max) / 2.0}]
+lassign [partition_internal_latency] internal_min internal_max internal_mid
 puts [format "Partition internal latency from its view: %.1f to %.1f ps" $internal_min $internal_max]
 
 proc get_pin_iterm { pin_name } {
