@@ -19,8 +19,11 @@ failed any more; commit aadffeb removes that row, and `signoff run signoff/vole_
 aadffeb on T23's databases gives `SIGNOFF PASS vole_fxm: 29 passed`. Every project check passes
 in the same run. At commit 32d0298, with the records committed, `signoff run` on T23's build
 without `--record`, which then compares the figures with `runs/signoff.csv`, gives `SIGNOFF PASS
-fxm_part: 29 passed` and `SIGNOFF PASS vole_fxm: 30 passed`. The table below gives the figures of P28 and T23. The commits after aadffeb
-change only documents, records and `signoff/pending`.
+fxm_part: 29 passed` and `SIGNOFF PASS vole_fxm: 30 passed`. The table below gives the figures
+of P28 and T23. The commits after aadffeb change documents, records and `signoff/pending`, and
+one, 6c91191, moves repeated code of the top's flow into shared procedures and a make macro
+without changing what it does: on T22's routed database the clock trim prints the same lines
+as in T23, and `make -n` gives the same recipes. No layout was built at 6c91191.
 
 T23 is the first run with two stages that mend T22's misses at their cause: the ECO stage trims
 each partition clock pin on the routed trunk before its repair, and a fix stage after the
