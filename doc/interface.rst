@@ -407,9 +407,9 @@ Partition I expects instance ``ALIGN_EXPECT[8I+7:8I]``. Only a marker at a block
 a partition's ``oh_`` link is a report, of the instance it carries (``oh_data[15:8]``). A report
 is judged when it is made, against the ``ALIGN_EXPECT`` then in force. A report equal to the
 expected number confirms the partition: ``in_aligned`` rises and stays high until the next
-restart. A report that differs gives an offset ``d = (reported - expected) mod 4`` when the upper
-six bits agree, and none otherwise. A partition that is unprovisioned or has lost its lock sends
-no reports.
+restart. A report whose upper six bits agree with the expected number's has the offset
+``d = (reported - expected) mod 4``, which is 0 for an equal report. Any other report has no
+offset. A partition that is unprovisioned or has lost its lock sends no reports.
 
 A partition is a candidate when its last two reports since the latest restart both have the same
 offset ``d`` different from 0. The partitions that count for it are the candidate itself and
@@ -435,12 +435,15 @@ From the first kept block, and again from a restart, every partition whose insta
 is confirmed within 8 overhead frames of its instance, that is ``64 x OH_SPACING`` of its blocks,
 plus 64 cycles. This holds with three or more partitions provisioned when the present instances'
 numbers follow ``ALIGN_EXPECT`` in interleave order in all but one place. With two provisioned it
-also needs the instance at that place, if a provisioned partition receives it, to carry a number
-without an offset, and with one provisioned, a number with an offset. In every case the four
-numbers of ``ALIGN_EXPECT`` must share their upper six bits, and their lower two bits must count
-up by one from partition to partition, modulo 4, as the default's do. The partition that
-receives the instance at that place stays unconfirmed. Its ``ALIGN_ALARM`` bit is set when that instance carries a wrong number, and
-stays clear when it carries no markers, since the partition then makes no reports.
+also needs the instance at that place, if a provisioned partition receives it at that first kept
+block or restart, to carry a number whose upper six bits differ from that partition's expected
+number, and with one provisioned, a number that differs from it in the lower two bits alone. In
+every case the four numbers of ``ALIGN_EXPECT`` must share their upper six bits, and their lower
+two bits must count up by one from partition to partition, modulo 4, as the default's do. The
+partition whose instance is the one at that place is never confirmed, since no instance carries
+its expected number. Once that partition receives its instance, a wrong number there sets the
+partition's ``ALIGN_ALARM`` bit, and an instance without markers sets nothing, since the
+partition then makes no reports.
 
 Resets
 ------
