@@ -441,8 +441,8 @@ number, and with one provisioned, a number that differs from it in the lower two
 every case the four numbers of ``ALIGN_EXPECT`` must share their upper six bits, and their lower
 two bits must count up by one from partition to partition, modulo 4, as the default's do. The
 partition whose instance is the one at that place is never confirmed, since no instance carries
-its expected number. Once that partition receives its instance, a wrong number there sets the
-partition's ``ALIGN_ALARM`` bit, and an instance without markers sets nothing, since the
+its expected number. If it is provisioned, then once it receives its instance, a wrong number
+there sets its ``ALIGN_ALARM`` bit, and an instance without markers sets nothing, since the
 partition then makes no reports.
 
 Resets
