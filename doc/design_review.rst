@@ -185,7 +185,7 @@ hold-buffer and SLVT shares and the idle power ratio. The bank argument is now p
 near two writes and two reads per cycle (1.94 blocks a cycle in, 2,263 blocks in a 1168-cycle
 frame out) in two seeds.
 
-Several of the review's estimates differ from what was measured:
+Several of the review's estimates differ from what was measured in run T23:
 
 .. list-table::
    :header-rows: 1
@@ -193,22 +193,23 @@ Several of the review's estimates differ from what was measured:
 
    * - item
      - estimate
-     - measured
+     - measured in run T23
    * - partition cells
      - 24,000
-     - 10,863 (``make fxm_part-synth``)
+     - 10,578 standard cells and eight SRAMs (``make fxm_part-synth``)
    * - hold buffers
      - about 6%
-     - 7.24% of both levels (``make clock-report``)
+     - 6.94% of both levels (``make clock-report``)
    * - idle power ratio
      - 3 to 5%
-     - partition 10.40%, top with partitions 11.30% (``make power-ratio``)
+     - partition 10.78%, top with partitions 11.55% (``make power-ratio``)
    * - partition clock latency at SS
      - 270 ps
-     - 185.0 to 269.9 ps (``make clock-report``)
+     - 233.0 to 287.3 ps from a copy's ``clk`` pin to its own clock pins, routed flat design
+       (``make latency-table``)
    * - SLVT share, partition
      - under 35%
-     - 6.0% (777 of 12,907 cells, routed)
+     - 7.5% (944 of 12,661 cells, routed; ``make vt-share``)
 
 The smaller partition changed the outline ("Vole-FXM specification", section "Floorplan") but
 not the architecture. The top's idle ratio, 19.49% before the leaf clock gates (run T3), was

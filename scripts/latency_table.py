@@ -138,6 +138,38 @@ def latency(args):
                  table(["level", "pin early", "pin late", "registers", "early least", "early mean", "early most",
                         "late least", "late mean", "late most"], rows), ""]
 
+    # Insertion by segment, at SS: from the clock pin to each partition's pin, from that pin to the
+    # copy's own clock pins (registers and SRAMs), and the whole path to the latest clock pin.
+    figures = corners["slow"]
+    partitions = levels[1:]
+    inner = {}
+    for level in partitions:
+        srams = [late for name, (early, late) in figures["sram"].items() if name.startswith(f"{level}/")]
+        if not srams:
+            fail(f"no SRAM clock pins of {level} at the slow corner")
+        _, _, _, _, late_least, _, late_most = figures["registers"][level]
+        pin_late = figures["pin"][level][1]
+        inner[level] = (min([late_least] + srams) - pin_late, max([late_most] + srams) - pin_late)
+    pins_late = [figures["pin"][level][1] for level in partitions]
+    sinks_late = ([figures["registers"][level][6] for level in levels]
+                  + [late for early, late in figures["sram"].values()])
+    text += [
+        "Insertion by segment",
+        "--------------------",
+        "",
+        "Late arrivals at SS, from the figures above. The partition's segment runs from the copy's",
+        "clock pin to its own register and SRAM clock pins, each taken as its late arrival less the",
+        "pin's late arrival. The whole path ends at the latest clock pin of the design, the top's",
+        "registers and SRAMs included.",
+        "",
+        table(["segment", "least", "most"],
+              [[f"``{clock}`` pin to each partition's ``clk`` pin", f"{min(pins_late):.1f}", f"{max(pins_late):.1f}"],
+               ["partition ``clk`` pin to its clock pins", f"{min(low for low, high in inner.values()):.1f}",
+                f"{max(high for low, high in inner.values()):.1f}"],
+               [f"``{clock}`` pin to the latest clock pin", "--", f"{max(sinks_late):.1f}"]]),
+        "",
+    ]
+
     text += ["SRAM clock pins", "---------------", ""]
     rows = []
     for name in sorted(reference["sram"], key=lambda name: (name.count("/"), name)):
