@@ -73,6 +73,8 @@ E16    vole_fxm  targeted ECO of T22's misses [44]_     --        --        --  
 E17    vole_fxm  clock trim, fix stage, on T22 [45]_    +14.4     0         +5.8       --        0        3,394
 P28    fxm_part  clean run, SIGNOFF PASS [46]_          +2.9      0         +3.5       0         0        1,642
 T23    vole_fxm  clean run on P28, SIGNOFF PASS [46]_   +14.4     0         +5.8       0         0        3,394
+P29    fxm_part  release rebuild, SIGNOFF PASS [47]_    +2.9      0         +3.5       0         0        1,642
+T24    vole_fxm  release rebuild, SIGNOFF PASS [47]_    +14.4     0         +5.8       0         0        3,394
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -202,6 +204,9 @@ T23    vole_fxm  clean run on P28, SIGNOFF PASS [46]_   +14.4     0         +5.8
    an empty build folder; P28's final DEF equals P27's byte for byte; the run's own sign-off of
    the top failed ``slack`` only on the stale pending row ``vole_fxm:slack``, and ``signoff run``
    at aadffeb, which removes it, passes on T23's databases (runs/closure.rst)
+.. [47] ``make signoff THREADS=8 RUN=T24 SIGNOFF_ARGS=--release`` of 0dfeefd in a clean clone
+   with an empty build folder; the final DEFs of both levels equal P28's and T23's byte for byte,
+   and the run's own sign-off with the release bars passes at both levels (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
@@ -212,14 +217,15 @@ at df3b2f4. P11 and T14 are the second, made without a stop at e8825fc, and they
 run ("Closure runs: scan order, slew at the partition pins, ECO route and the clean run"). E4 to
 E6     vole_fxm  E5 again from make [18]_               --        --        --         --        --       --
 
-Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate"
-(T2, T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing,
-ECO and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO
-route and the clean run" (P7 to P13, T11 to T16, E4 to E10), "Clean run T17: the trunk allowance
-at its routed figure, and flat timing's port references" (P14, T17, E11, E12), "Repair run
-T18: functional mends, the partition's routed ECO and the hand-off reference" (P15 to P19, T18),
-"Clean run T20: supply stacks in the SRAM channels, the scan enable's clusters and stray clock
-sinks" (P20 to P25, T19, T20, E13 to E15), "Clean run T22: the alignment mend laid out with
-both levels" (P26, P27, T21, T22, E16), "Clean run T23: the partition clock trim on the routed
-trunk, and the fix stage" (E17, P28, T23), "Hold buffers and long nets" (P4, T10), "Testbench and
-model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10 and T13).
+Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate" (T2,
+T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing, ECO
+and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO route
+and the clean run" (P7 to P13, T11 to T16, E4 to E10), "Clean run T17: the trunk allowance at its
+routed figure, and flat timing's port references" (P14, T17, E11, E12), "Repair run T18: functional
+mends, the partition's routed ECO and the hand-off reference" (P15 to P19, T18), "Clean run T20:
+supply stacks in the SRAM channels, the scan enable's clusters and stray clock sinks" (P20 to P25,
+T19, T20, E13 to E15), "Clean run T22: the alignment mend laid out with both levels" (P26, P27,
+T21, T22, E16), "Clean run T23: the partition clock trim on the routed trunk, and the fix stage"
+(E17, P28, T23), "Release rebuild T24" (P29, T24), "Hold buffers and long nets" (P4, T10),
+"Testbench and model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10
+and T13).

@@ -46,7 +46,7 @@ Surviving mutants
 -----------------
 
 With the bench above, the mutant check leaves three survivors at the partition and five at the
-top. We answer each with a proof of the mutated module against the frozen one, or list it with
+top. Each is answered with a proof of the mutated module against the frozen one, or listed with
 its reason. ``make mutant-proofs`` runs every proof with ``tests/mutants/prove.sh``: the patch
 under ``tests/mutants/`` is applied to a copy of ``rtl/``, and the mutated module and the frozen
 one are compared in a miter by k-induction (SBY, smtbmc z3), every flip-flop starting at zero.
@@ -152,6 +152,26 @@ The survivor that remains is in the register bridge:
   states neither count nor cycle. A repeated write only rewrites registers that have just been
   reset, and no alarm can be set so soon after a core reset, so no test from the specification
   can tell. An equivalence proof cannot pass either, because ``reg_ack`` moves.
+
+The mended RTL gives the mutant check another draw, in which a mutant can carry another number
+and, where the RTL moved, another line. In sign-off of runs T23 and T24 it leaves two survivors at
+the partition and four at the top, each the same change as a row of the table above:
+
+======  =====  ==============================================  ========================================
+level   no.    mutant, as sign-off of T23 and T24 prints it    row above
+======  =====  ==============================================  ========================================
+part    3      ``fxm_bank.sv:30``                              part 3, proved
+part    96     ``fxm_wr_ctrl.sv:117``                          part 96, proved
+top     1      ``fxm_wr_ctrl.sv:69``                           top 1, proved
+top     101    ``fxm_reg_bridge.sv:124``                       top 100, proved under the clock ratio
+top     108    ``fxm_wr_ctrl.sv:127``                          top 108, proved
+top     97     ``fxm_reg_bridge.sv:171``                       top 96, the survivor that stays open
+======  =====  ==============================================  ========================================
+
+The patches of ``make mutant-proofs`` apply to the mended RTL at those lines, and the target
+passes in CI. Its proofs of part 31 and top 106 answer mutants of the earlier draw that this draw
+does not leave. The scores of T23 and T24 are 29 of 30 and 19 of 20 at the partition and 29 of 30
+and 17 of 20 at the top.
 
 Mutant scores, from ``signoff run signoff/fxm_part.toml --only mutants -j 4 --out
 build/signoff/fxm_part.mut`` and the same for ``signoff/vole_fxm.toml``, before these answers and

@@ -9,21 +9,25 @@ partition holds a 1,024-block buffer in eight 256x34 SRAMs. It is built on ASAP7
 The block is 164.112 x 328.32 um and the partition 131.328 x 62.37 um, as
 `doc/specification.rst` derives them from the synthesized area.
 
-![vole_fxm, routed (run T23, signed off)](runs/vole_fxm_overview.png)
+![vole_fxm, routed (runs T23 and T24, signed off)](runs/vole_fxm_overview.png)
 
-The mended RTL is signed off at both levels by the clean run P28 and T23: `make signoff THREADS=8
-RUN=T23 SIGNOFF_ARGS=--record` of commit a65603b in a fresh clone with an empty build folder,
-without a stop. The partition P28 gives `SIGNOFF PASS fxm_part: 28 passed`. The run's own
-sign-off of the top failed `slack` only on the pending row `vole_fxm:slack`, under which nothing
-failed any more; commit aadffeb removes that row, and `signoff run signoff/vole_fxm.toml` at
-aadffeb on T23's databases gives `SIGNOFF PASS vole_fxm: 29 passed`. Every project check passes
-in the same run. At commit 32d0298, with the records committed, `signoff run` on T23's build
-without `--record`, which then compares the figures with `runs/signoff.csv`, gives `SIGNOFF PASS
-fxm_part: 29 passed` and `SIGNOFF PASS vole_fxm: 30 passed`. The table below gives the figures
-of P28 and T23. The commits after aadffeb change documents, records and `signoff/pending`, and
-one, 6c91191, moves repeated code of the top's flow into shared procedures and a make macro
-without changing what it does: on T22's routed database the clock trim prints the same lines
-as in T23, and `make -n` gives the same recipes. No layout was built at 6c91191.
+The mended RTL is signed off at both levels by the clean run P29 and T24: `make signoff
+THREADS=8 RUN=T24 SIGNOFF_ARGS=--release` of commit 0dfeefd in a fresh clone with an empty build
+folder, without a stop. Its sign-off, with the release bars and the record check against
+`runs/signoff.csv`, gives `SIGNOFF PASS fxm_part: 29 passed` and `SIGNOFF PASS vole_fxm: 30
+passed`, and every project check passes in the same run. T24 builds the layout of the clean run
+P28 and T23 (commit a65603b) again: the final DEFs of both levels are equal byte for byte, and so
+are the sign-off figures (all but the bench's run time) and the project checks' reports, so the
+table below, which names P28 and T23, holds for P29 and T24 too ("Release rebuild T24" in `runs/closure.rst`). Between a65603b and
+0dfeefd the flow changed only by 6c91191, which moves repeated code of the top's flow into shared
+procedures and a make macro; T24 is the first layout built with it. The commits after 0dfeefd
+change documents, records and the latency table's generator.
+
+T23's own sign-off of the top failed `slack` only on the pending row `vole_fxm:slack`, under
+which nothing failed any more; at aadffeb, which removes the row, `signoff run
+signoff/vole_fxm.toml` on T23's databases gives `SIGNOFF PASS vole_fxm: 29 passed`, and at
+32d0298, with the records committed, `signoff run` without `--record` gives `SIGNOFF PASS
+fxm_part: 29 passed` and `SIGNOFF PASS vole_fxm: 30 passed`.
 
 T23 is the first run with two stages that mend T22's misses at their cause: the ECO stage trims
 each partition clock pin on the routed trunk before its repair, and a fix stage after the
@@ -68,8 +72,9 @@ references" in `runs/closure.rst`).
 
 ## Closed and open
 
-Closed in P28 and T23, for this RTL: sign-off of the partition and of the top, and every
-project check. Closed on T17, for the RTL before the mends: the same.
+Closed in P28 and T23, and again with the release bars in P29 and T24, for this RTL: sign-off
+of the partition and of the top, and every project check. Closed on T17, for the RTL before the
+mends: the same.
 
 On this commit:
 
@@ -146,11 +151,12 @@ Known weaknesses, from the run records in `runs/`:
   input delay on the PHY and `in_` ports, an FF view of the SRAMs) were not run.
 - The minimum input delay of the PHY inputs is 0 at the mean clock arrival, which the chip team
   must confirm ("Hold buffers and long nets").
-- Seven of the eight mutant survivors are proved by k-induction to change no output, four of
-  them under the buffer's access rules, a hand-written deinterleaver register, or the clock
-  ratio and the register port's request rule, which are assumed there. One survivor in the
-  register bridge stays open, because the specification fixes neither the count nor the cycle
-  of a transfer after a core reset ("Testbench and model findings").
+- Of the six mutant survivors that sign-off of T23 and T24 leaves, five are proved by
+  k-induction to change no output, four of them under the buffer's access rules, a
+  hand-written deinterleaver register, or the clock ratio and the register port's request rule,
+  which are assumed there. One survivor in the register bridge (97 in that draw) stays open,
+  because the specification fixes neither the count nor the cycle of a transfer after a core
+  reset ("Testbench and model findings").
 - No proof shows the justification step's restructured form equal to `acc + 2C - nP`
   ("Vole-FXM design review").
 - The alignment's promise holds with three or more partitions provisioned when the present
