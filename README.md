@@ -164,6 +164,20 @@ Known weaknesses, from the run records in `runs/`:
   only under a further condition on the number at that place ("Vole-FXM interface", section
   "Alignment at the top").
 
+## Release 1.1
+
+Release 1.1 is the commit that adds this section. It is signed off by the clean run P29 and T24,
+`make signoff THREADS=8 RUN=T24 SIGNOFF_ARGS=--release` of commit 0dfeefd, whose own sign-off
+passed with the release bars at both levels. At commit a66f135, `signoff run --release` on that
+run's databases, with the figures of `runs/signoff.csv`, gives `SIGNOFF PASS fxm_part: 29
+passed` and `SIGNOFF PASS vole_fxm: 30 passed`, each with its own `--out` folder; this commit
+changes only `README.md` and `runs/` after a66f135. The hand-off folder of `make handoff` and
+the chip-level timing of its edges come from the same run's databases. One item is not closed
+in it: the top's ECO stage routes every signal net again instead of only the touched ones
+(`signoff/pending`, `eco_incremental`); the design that it produced is the one signed off.
+Release 1.1's RTL is the mended RTL of the first section, the RTL on main at this commit, and its
+layout is that of P28 and T23, built again by T24.
+
 ## Release 1.0
 
 Release 1.0 is the commit that adds this section. It is signed off by the clean run P10 and
@@ -180,8 +194,8 @@ those of P10 and T13.
 
 Release 1.0's RTL is that of commit dc2aa16 with one change, to the holding register's assertion
 in `fxm_bank`, which sign-off's gate-level runs of the routed top fired before the first reset;
-the synthesized netlist is unchanged by it. The RTL on main has been mended since, as the first
-section says, and is not part of the release.
+the synthesized netlist is unchanged by it. The RTL has been mended since, as the first section
+says; the mended RTL is that of Release 1.1.
 
 ## Building
 
