@@ -140,19 +140,18 @@ def latency(args):
 
     # Insertion by segment, at SS: from the clock pin to each partition's pin, from that pin to the
     # copy's own clock pins (registers and SRAMs), and the whole path to the latest clock pin.
-    figures = corners["slow"]
-    partitions = levels[1:]
-    inner = {}
-    for level in partitions:
-        srams = [late for name, (early, late) in figures["sram"].items() if name.startswith(f"{level}/")]
+    pins_late, inner_least, inner_most = [], [], []
+    for level in levels[1:]:
+        srams = [late for name, (early, late) in reference["sram"].items() if name.startswith(f"{level}/")]
         if not srams:
             fail(f"no SRAM clock pins of {level} at the slow corner")
-        _, _, _, _, late_least, _, late_most = figures["registers"][level]
-        pin_late = figures["pin"][level][1]
-        inner[level] = (min([late_least] + srams) - pin_late, max([late_most] + srams) - pin_late)
-    pins_late = [figures["pin"][level][1] for level in partitions]
-    sinks_late = ([figures["registers"][level][6] for level in levels]
-                  + [late for early, late in figures["sram"].values()])
+        _, _, _, _, late_least, _, late_most = reference["registers"][level]
+        pin_late = reference["pin"][level][1]
+        pins_late.append(pin_late)
+        inner_least.append(min([late_least] + srams) - pin_late)
+        inner_most.append(max([late_most] + srams) - pin_late)
+    sinks_late = ([reference["registers"][level][6] for level in levels]
+                  + [late for early, late in reference["sram"].values()])
     text += [
         "Insertion by segment",
         "--------------------",
@@ -164,8 +163,7 @@ def latency(args):
         "",
         table(["segment", "least", "most"],
               [[f"``{clock}`` pin to each partition's ``clk`` pin", f"{min(pins_late):.1f}", f"{max(pins_late):.1f}"],
-               ["partition ``clk`` pin to its clock pins", f"{min(low for low, high in inner.values()):.1f}",
-                f"{max(high for low, high in inner.values()):.1f}"],
+               ["partition ``clk`` pin to its clock pins", f"{min(inner_least):.1f}", f"{max(inner_most):.1f}"],
                [f"``{clock}`` pin to the latest clock pin", "--", f"{max(sinks_late):.1f}"]]),
         "",
     ]

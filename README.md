@@ -11,17 +11,18 @@ The block is 164.112 x 328.32 um and the partition 131.328 x 62.37 um, as
 
 ![vole_fxm, routed (runs T23 and T24, signed off)](runs/vole_fxm_overview.png)
 
-The mended RTL is signed off at both levels by the clean run P29 and T24: `make signoff
-THREADS=8 RUN=T24 SIGNOFF_ARGS=--release` of commit 0dfeefd in a fresh clone with an empty build
-folder, without a stop. Its sign-off, with the release bars and the record check against
+The mended RTL is signed off at both levels by the clean run P29 and T24: `make signoff THREADS=8
+RUN=T24 SIGNOFF_ARGS=--release` of commit 0dfeefd in a fresh clone with an empty build folder,
+without a stop. Its sign-off, with the release bars and the record check against
 `runs/signoff.csv`, gives `SIGNOFF PASS fxm_part: 29 passed` and `SIGNOFF PASS vole_fxm: 30
-passed`, and every project check passes in the same run. T24 builds the layout of the clean run
-P28 and T23 (commit a65603b) again: the final DEFs of both levels are equal byte for byte, and so
-are the sign-off figures (all but the bench's run time) and the project checks' reports, so the
-table below, which names P28 and T23, holds for P29 and T24 too ("Release rebuild T24" in `runs/closure.rst`). Between a65603b and
-0dfeefd the flow changed only by 6c91191, which moves repeated code of the top's flow into shared
-procedures and a make macro; T24 is the first layout built with it. The commits after 0dfeefd
-change documents, records and the latency table's generator.
+passed`, and every project check passes in the same run. T24 builds the layout of the clean run P28
+and T23 (commit a65603b) again: the final DEFs of both levels are equal byte for byte, and so are
+the sign-off figures (all but the bench's run time) and the project checks' reports, so the table
+below, which names P28 and T23, holds for P29 and T24 too ("Release rebuild T24" in
+`runs/closure.rst`). Between a65603b and 0dfeefd the flow changed only by 6c91191, which moves
+repeated code of the top's flow into shared procedures and a make macro; T24 is the first layout
+built with it. The commits after 0dfeefd change documents, records and the latency table's
+generator.
 
 T23's own sign-off of the top failed `slack` only on the pending row `vole_fxm:slack`, under
 which nothing failed any more; at aadffeb, which removes the row, `signoff run
