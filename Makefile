@@ -2,8 +2,17 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 4
+# The layout that placement, routing and repair make depends on the thread count that they run
+# at, and repeats exactly at a fixed count. The signed-off runs were built at 8 threads, so that
+# is the default; another count lays out a different design, which has not been signed off.
+THREADS ?= 8
 export THREADS
+# RUN names the run of the final databases in the hand-off manifest and the generated tables.
+# Without it, a run is named by the checkout's commit.
+ifeq ($(origin RUN),undefined)
+RUN := $(shell git rev-parse --short=12 HEAD 2> /dev/null)
+endif
+export RUN
 
 .PHONY: all ci bench xprop early check-floorplan scan-shift formal model-check power-ratio signoff clean
 
@@ -41,7 +50,8 @@ check-floorplan: fxm_part-scan vole_fxm-scan
 # SCAN SHIFT
 # The partition and the top are simulated on their final netlists, the top with the partition's
 # netlist in every copy, and both run before the status is returned. The partition with one SI
-# moved must fail on exactly the chain that it breaks.
+# moved must fail on exactly the chain that it breaks; its output goes to a log, and is printed
+# only when it does not fail so.
 SCAN_SHIFT := $(BUILD)/scan_shift
 SCAN_PART_REPORT := $(BUILD)/fxm_part/scan/chains.txt
 scan-shift: $(FXM_PART_FINAL)/final.odb $(VOLE_FINAL)/final.odb scripts/scan_shift.py
@@ -53,11 +63,15 @@ scan-shift: $(FXM_PART_FINAL)/final.odb $(VOLE_FINAL)/final.odb scripts/scan_shi
 	  --partition-chain-report $(SCAN_PART_REPORT) || status=1; \
 	exit $$status
 	mkdir -p $(SCAN_SHIFT)
-	set -o pipefail; ! python3 scripts/scan_shift.py fxm_part $(FXM_PART_FINAL)/final.v $(SCAN_SHIFT)/moved_si \
-	  --chain-report $(SCAN_PART_REPORT) --move-si | tee $(SCAN_SHIFT)/moved_si.log
-	test "$$(grep -c ' FAIL (' $(SCAN_SHIFT)/moved_si.log)" = 1
+	@echo "planted case: the partition's netlist with one SI moved, which must fail on that chain alone"
+	! python3 scripts/scan_shift.py fxm_part $(FXM_PART_FINAL)/final.v $(SCAN_SHIFT)/moved_si \
+	  --chain-report $(SCAN_PART_REPORT) --move-si > $(SCAN_SHIFT)/moved_si.log 2>&1 \
+	  || { cat $(SCAN_SHIFT)/moved_si.log; echo "the planted case passed"; exit 1; }
 	chain=$$(sed -n 's/^moved the SI .* in chain \([0-9]*\)$$/\1/p' $(SCAN_SHIFT)/moved_si.log); \
-	  test -n "$$chain" && grep ' FAIL (' $(SCAN_SHIFT)/moved_si.log | grep -q "^chain *$$chain .*delayed by"
+	if test "$$(grep -c ' FAIL (' $(SCAN_SHIFT)/moved_si.log)" = 1 && test -n "$$chain" \
+	    && grep ' FAIL (' $(SCAN_SHIFT)/moved_si.log | grep -q "^chain *$$chain .*delayed by"; then \
+	  echo "planted case: failed as it must, on chain $$chain alone ($(SCAN_SHIFT)/moved_si.log)"; \
+	else cat $(SCAN_SHIFT)/moved_si.log; echo "the planted case did not fail on the moved chain alone"; exit 1; fi
 
 # IDLE POWER
 # Both levels are simulated at gate level from their final databases, clock trees included, and
@@ -179,7 +193,12 @@ SIGNOFF_CHECKS := flat-timing clock-report scan-shift power-ratio xprop handoff 
   partition-budgets hold-buffers vt-share
 CHECK_JOBS ?= 3
 
-signoff: fxm_part-views fxm_part-report fxm_part-picture
+# The run name is checked before any layout stage starts.
+.PHONY: run-name
+run-name:
+	@test -n "$(RUN)" || { echo "name the run of the final databases: make signoff RUN=..."; exit 1; }
+
+signoff: run-name fxm_part-views fxm_part-report fxm_part-picture
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run signoff/fxm_part.toml -j $(THREADS) --out $(BUILD)/signoff/fxm_part $(SIGNOFF_ARGS) \
@@ -202,8 +221,9 @@ clean:
 # HAND-OFF
 # The views are collected as the flow left them in the build folder and are never rebuilt from
 # here, so that a hand-off cannot start the layout stages. RUN names the run of the final
-# databases, which the manifest records. The two cases that follow must fail: an SDC that still
-# names a register pin, and a build folder without views.
+# databases, which the manifest records. The three cases that follow must fail: an SDC that still
+# names a register pin, an SDC that sets a driving cell, and a build folder without views. Their
+# output goes to logs, so that the only FAIL lines that the target prints are the hand-off's own.
 .PHONY: handoff integration-timing
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_constraints
@@ -212,15 +232,15 @@ HANDOFF_THREADS := $(shell echo $$(( $(THREADS) < 2 ? $(THREADS) : 2 )))
 handoff: scripts/handoff.py scripts/handoff_views.tcl
 	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --work $(HANDOFF_WORK) \
 	  --part-views $(VOLE_PART_VIEWS) --threads $(HANDOFF_THREADS) --run "$(RUN)"
-	set -o pipefail; ! python3 scripts/handoff.py --check-sdc tests/integration/inner_pin.sdc \
-	  | tee $(HANDOFF_WORK)/inner_pin.log
+	@echo "planted cases: an SDC that names a register pin, an SDC that sets a driving cell and a build folder without views, which must fail"
+	! python3 scripts/handoff.py --check-sdc tests/integration/inner_pin.sdc > $(HANDOFF_WORK)/inner_pin.log 2>&1
 	grep -q 'names objects inside the block' $(HANDOFF_WORK)/inner_pin.log
-	set -o pipefail; ! python3 scripts/handoff.py --check-sdc tests/integration/driving_cell.sdc \
-	  | tee $(HANDOFF_WORK)/driving_cell.log
+	! python3 scripts/handoff.py --check-sdc tests/integration/driving_cell.sdc > $(HANDOFF_WORK)/driving_cell.log 2>&1
 	grep -q 'sets a driving cell' $(HANDOFF_WORK)/driving_cell.log
-	set -o pipefail; ! python3 scripts/handoff.py --build $(HANDOFF_WORK)/no_views --out $(HANDOFF_WORK)/no_views/handoff \
-	  --run "$(RUN)" | tail -n 1 | tee $(HANDOFF_WORK)/no_views.log
-	grep -q 'hand-off inputs are missing' $(HANDOFF_WORK)/no_views.log
+	! python3 scripts/handoff.py --build $(HANDOFF_WORK)/no_views --out $(HANDOFF_WORK)/no_views/handoff \
+	  --run "$(RUN)" > $(HANDOFF_WORK)/no_views.log 2>&1
+	tail -n 1 $(HANDOFF_WORK)/no_views.log | grep -q 'hand-off inputs are missing'
+	@echo "planted cases: failed as they must ($(HANDOFF_WORK)/inner_pin.log, driving_cell.log, no_views.log)"
 
 # CHIP-LEVEL TIMING OF THE BLOCK EDGES
 # The top's hand-off Liberty sits between PHY, framer and register-port registers whose clocks
@@ -238,7 +258,14 @@ INTEGRATION_CHIP = FLOW_PLATFORM=flow/common/platform.tcl SRAMS="" CHIP=vole_fxm
   LATENCY_TABLE=$(INTEGRATION_LATENCY) HANDOFF_ARRIVALS=$(HANDOFF)/clock_arrival.tsv FLAT_PORTS=$(INTEGRATION)/flat_$${mode}_$$corner.tsv \
   BLOCK_PORTS=$(HANDOFF_WORK)/vole_fxm_$${mode}_$$corner.ports.tsv
 
+INTEGRATION_INPUTS = $(foreach corner,slow fast,$(HANDOFF)/vole_fxm_$(corner).lib \
+  $(subst $$corner,$(corner),$(INTEGRATION_LATENCY)) $(foreach mode,func shift,$(HANDOFF_WORK)/vole_fxm_$(mode)_$(corner).ports.tsv)) \
+  $(HANDOFF)/clock_arrival.tsv
+
 integration-timing: scripts/integration_timing.tcl tests/integration/chip_netlist.py
+	@missing=0; for file in $(INTEGRATION_INPUTS); do \
+	  test -f $$file || { echo "integration-timing cannot run: $$file is missing (make handoff and make clock-report write it)"; missing=1; }; \
+	done; exit $$missing
 	mkdir -p $(INTEGRATION)/moved
 	python3 tests/integration/chip_netlist.py $(HANDOFF)/vole_fxm_slow.lib $(INTEGRATION)/chip.v
 	status=0; for mode in func shift; do for corner in slow fast; do \

@@ -340,5 +340,6 @@ for chain in range(chain_count):
     print(f"chain {chain:2} {clock:8} length {length:4} inverted {'yes' if inverted else 'no' if delay is not None else '?':3}"
           f" {verdict}" + (f" ({'; '.join(notes)})" if notes else ""))
 
-print(f"{args.level} scan shift {'FAIL' if failures else 'PASS'}: {chain_count - failures} of {chain_count} chains")
+print(f"{args.level} scan shift {'FAIL' if failures else 'PASS'}: {chain_count - failures} of {chain_count} chains pass,"
+      f" {failures} fail")
 sys.exit(1 if failures else 0)
