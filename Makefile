@@ -246,7 +246,8 @@ handoff: scripts/handoff.py scripts/handoff_views.tcl
 # The top's hand-off Liberty sits between PHY, framer and register-port registers whose clocks
 # arrive at the latency that the clock report states, and whose wires take exactly the
 # specification's budgets. Each mode runs at SS and FF, one session each, against a flat session
-# of the same mode and corner. The stated latency moved by 100 ps either way must fail.
+# of the same mode and corner. The stated latency moved by 100 ps either way must fail with a
+# slack miss; each such report is kept in the folder moved, and only a count is printed.
 INTEGRATION ?= $(BUILD)/integration
 INTEGRATION_LATENCY ?= $(BUILD)/flat/ideal/clock_figures_$$corner.tsv
 INTEGRATION_FLAT = FLOW_PLATFORM=flow/common/platform.tcl DESIGN=vole_fxm SDC=constraints/vole_fxm.sdc \
@@ -281,7 +282,12 @@ integration-timing: scripts/integration_timing.tcl tests/integration/chip_netlis
 	  if env $(INTEGRATION_CHIP) ROLE=chip MODE=$$mode CORNER=$$corner LATENCY_OFFSET=$$offset REPORT_DIR=$(INTEGRATION)/moved \
 	    sta -no_splash -exit scripts/integration_timing.tcl > $(INTEGRATION)/moved/chip_$$offset.log 2>&1; then \
 	    echo "the stated latency moved by $$offset ps passed"; status=1; \
-	  else grep -m 3 -E '^FAIL .* slack -' $(INTEGRATION)/moved/integration_$${mode}_$$corner.rpt || status=1; fi; \
+	  else failing=$$(grep -c -E '^FAIL .* slack -' $(INTEGRATION)/moved/integration_$${mode}_$$corner.rpt); \
+	    if test "$$failing" -gt 0 2> /dev/null; then \
+	      echo "planted case, the stated latency moved by $$offset ps: failed as it must, $$failing edges with negative slack"; \
+	      cp $(INTEGRATION)/moved/integration_$${mode}_$$corner.rpt $(INTEGRATION)/moved/integration_$${mode}_$${corner}_$$offset.rpt; \
+	    else tail -n 5 $(INTEGRATION)/moved/chip_$$offset.log; echo "the stated latency moved by $$offset ps failed without a slack miss"; \
+	      status=1; fi; fi; \
 	done; exit $$status
 
 # MUTANT PROOFS
