@@ -2,9 +2,9 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-# The layout that placement, routing and repair make depends on the thread count that they run
-# at, and repeats exactly at a fixed count. The signed-off runs were built at 8 threads, so that
-# is the default; another count lays out a different design, which has not been signed off.
+# Placement, routing, repair and the sign-off command run at THREADS threads. The signed-off runs
+# were built at 8; runs P30 and T25 at 4 threads gave final DEFs byte-identical to those of P31
+# and T26 at 8, at both levels.
 THREADS ?= 8
 export THREADS
 # RUN names the run of the final databases in the hand-off manifest and the generated tables.
@@ -29,6 +29,7 @@ bench:
 xprop:
 	tests/xprop/run.sh $(BUILD)/xprop
 	if tests/xprop/run.sh $(BUILD)/xprop_bad +skip_reset > /dev/null; then echo "four-state run passed without reset"; exit 1; fi
+	@echo "planted case, the four-state run without reset: failed as it must ($(BUILD)/xprop_bad)"
 
 formal:
 	mkdir -p $(BUILD)/formal
@@ -64,10 +65,10 @@ scan-shift: $(FXM_PART_FINAL)/final.odb $(VOLE_FINAL)/final.odb scripts/scan_shi
 	exit $$status
 	mkdir -p $(SCAN_SHIFT)
 	@echo "planted case: the partition's netlist with one SI moved, which must fail on that chain alone"
-	! python3 scripts/scan_shift.py fxm_part $(FXM_PART_FINAL)/final.v $(SCAN_SHIFT)/moved_si \
+	@! python3 scripts/scan_shift.py fxm_part $(FXM_PART_FINAL)/final.v $(SCAN_SHIFT)/moved_si \
 	  --chain-report $(SCAN_PART_REPORT) --move-si > $(SCAN_SHIFT)/moved_si.log 2>&1 \
 	  || { cat $(SCAN_SHIFT)/moved_si.log; echo "the planted case passed"; exit 1; }
-	chain=$$(sed -n 's/^moved the SI .* in chain \([0-9]*\)$$/\1/p' $(SCAN_SHIFT)/moved_si.log); \
+	@chain=$$(sed -n 's/^moved the SI .* in chain \([0-9]*\)$$/\1/p' $(SCAN_SHIFT)/moved_si.log); \
 	if test "$$(grep -c ' FAIL (' $(SCAN_SHIFT)/moved_si.log)" = 1 && test -n "$$chain" \
 	    && grep ' FAIL (' $(SCAN_SHIFT)/moved_si.log | grep -q "^chain *$$chain .*delayed by"; then \
 	  echo "planted case: failed as it must, on chain $$chain alone ($(SCAN_SHIFT)/moved_si.log)"; \
@@ -119,14 +120,17 @@ flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl handoff
 	corner=slow; ! env $(FLAT_ENV) $(FLAT_SPEF) SDC=$(FLAT)/stopped_gate/stopped_gate.sdc REPORT_DIR=$(FLAT)/stopped_gate \
 	  MODE=func CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/stopped_gate/flat_timing.log 2>&1
 	grep -q 'without a clock arrival' $(FLAT)/stopped_gate/flat_func_slow.rpt
-	grep -q '^FAIL no setup path through odu_ of u_part1' $(FLAT)/stopped_gate/flat_func_slow.rpt
-	! grep '^FAIL no' $(FLAT)/stopped_gate/flat_func_slow.rpt | grep -v u_part1
+	@grep -q '^FAIL no setup path through odu_ of u_part1' $(FLAT)/stopped_gate/flat_func_slow.rpt \
+	  || { echo "the planted case, the root gate of u_part1 cut, did not fail on u_part1"; exit 1; }
+	@! grep '^FAIL no' $(FLAT)/stopped_gate/flat_func_slow.rpt | grep -v u_part1
+	@echo "planted case, the root gate of u_part1 cut: failed as it must, on u_part1 alone ($(FLAT)/stopped_gate)"
 	mkdir -p $(FLAT)/no_reference
 	grep -v '^vole_fxm	func	slow	' $(FLAT_REFERENCES) > $(FLAT)/no_reference/clock_arrival.tsv
 	corner=slow; ! env $(FLAT_ENV) $(FLAT_SPEF) PORT_REFERENCES=$(FLAT)/no_reference/clock_arrival.tsv \
 	  REPORT_DIR=$(FLAT)/no_reference MODE=func CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
 	  > $(FLAT)/no_reference/flat_timing.log 2>&1
 	grep -q 'names no reference register of vole_fxm in mode func at corner slow' $(FLAT)/no_reference/flat_timing.log
+	@echo "planted case, a port reference taken out: failed as it must ($(FLAT)/no_reference/flat_timing.log)"
 
 clock-report: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl handoff
 	mkdir -p $(FLAT)/ideal
@@ -162,6 +166,7 @@ latency-table: clock-report scripts/latency_table.py
 	  $(FLAT)/bad_figures/clock_figures_fast.tsv --sram-count $(FLAT_SRAM_COUNT) --port-clocks $(PORT_CLOCKS) \
 	  --out $(FLAT)/bad_figures/clock_latency.rst 2> $(FLAT)/bad_figures/latency.log
 	grep -q 'sram at the fast corner differ' $(FLAT)/bad_figures/latency.log
+	@echo "planted case, an SRAM's figure taken out: failed as it must ($(FLAT)/bad_figures/latency.log)"
 
 partition-budgets: flat-timing scripts/latency_table.py constraints/fxm_part.sdc
 	test -n "$(RUN)" || { echo "name the run of the final databases: make $@ RUN=..."; exit 1; }
@@ -175,6 +180,7 @@ partition-budgets: flat-timing scripts/latency_table.py constraints/fxm_part.sdc
 	  --edges $(filter-out $(FLAT)/edges_shift_fast.tsv,$(EDGE_SLACK)) $(FLAT)/bad_edges/edges_shift_fast.tsv \
 	  --out $(FLAT)/bad_edges/partition_budgets.rst 2> $(FLAT)/bad_edges/budgets.log
 	grep -q 'lacks hold of odu_ on u_part2 in mode shift' $(FLAT)/bad_edges/budgets.log
+	@echo "planted case, an edge's hold slack taken out: failed as it must ($(FLAT)/bad_edges/budgets.log)"
 
 # SIGN-OFF
 # Both levels are built to GDS and their hand-off views, the sign-off command runs whole on
@@ -183,10 +189,9 @@ partition-budgets: flat-timing scripts/latency_table.py constraints/fxm_part.sdc
 # is returned.
 # The partition's sign-off runs in the background while the top is laid out; the top's waits
 # for it, since its levels check reads the partition's sign-off folder. The project's checks
-# then run in one make, CHECK_JOBS at a time, so that each runs once (latency-table and
-# partition-budgets used to run clock-report and flat-timing a second time). integration-timing
-# reads the hand-off folder and the clock figures, so it runs after them in a make of its own,
-# whatever the other checks gave (in run T16 a prerequisite's failure kept it from running).
+# then run in one make, CHECK_JOBS at a time, so that each runs once. integration-timing reads
+# the hand-off folder and the clock figures, so it runs after them in a make of its own, whatever
+# the other checks gave, and fails by name on each input that they did not write.
 # SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv after a change that moves them;
 # the record check compares a run without it against the committed file.
 SIGNOFF_CHECKS := flat-timing clock-report scan-shift power-ratio xprop handoff latency-table \
@@ -200,17 +205,21 @@ run-name:
 
 signoff: run-name fxm_part-views fxm_part-report fxm_part-picture
 	mkdir -p $(BUILD)/signoff
-	status=0; \
+	@echo "make signoff, run $(RUN): the sign-off command on fxm_part in the background (log $(BUILD)/signoff/fxm_part.log) while the top is laid out"
+	@failed=""; \
 	signoff run signoff/fxm_part.toml -j $(THREADS) --out $(BUILD)/signoff/fxm_part $(SIGNOFF_ARGS) \
 	  > $(BUILD)/signoff/fxm_part.log 2>&1 & part=$$!; \
-	$(MAKE) vole_fxm-views vole_fxm-report vole_fxm-picture || status=1; \
-	wait $$part || status=1; \
+	$(MAKE) vole_fxm-views vole_fxm-report vole_fxm-picture || failed="$$failed vole_fxm-layout"; \
+	wait $$part || failed="$$failed fxm_part-signoff"; \
 	cat $(BUILD)/signoff/fxm_part.log; \
-	signoff run signoff/vole_fxm.toml -j $(THREADS) --out $(BUILD)/signoff/vole_fxm $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k -j $(CHECK_JOBS) --output-sync=target $(SIGNOFF_CHECKS) \
-	  || { echo "a project check failed: make names it above"; status=1; }; \
-	$(MAKE) integration-timing || { echo "integration-timing failed"; status=1; }; \
-	exit $$status
+	echo "make signoff: the sign-off command on vole_fxm"; \
+	signoff run signoff/vole_fxm.toml -j $(THREADS) --out $(BUILD)/signoff/vole_fxm $(SIGNOFF_ARGS) \
+	  || failed="$$failed vole_fxm-signoff"; \
+	echo "make signoff: the project's checks, $(CHECK_JOBS) at a time: $(SIGNOFF_CHECKS)"; \
+	$(MAKE) -k -j $(CHECK_JOBS) --output-sync=target $(SIGNOFF_CHECKS) || failed="$$failed project-checks"; \
+	$(MAKE) integration-timing || failed="$$failed integration-timing"; \
+	if test -z "$$failed"; then echo "make signoff, run $(RUN): every step passed"; \
+	else echo "make signoff, run $(RUN): failed:$$failed (make names each failing check target above)"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 ci: bench formal mutant-proofs model-check xprop early check-floorplan
@@ -269,7 +278,8 @@ integration-timing: scripts/integration_timing.tcl tests/integration/chip_netlis
 	done; exit $$missing
 	mkdir -p $(INTEGRATION)/moved
 	python3 tests/integration/chip_netlist.py $(HANDOFF)/vole_fxm_slow.lib $(INTEGRATION)/chip.v
-	status=0; for mode in func shift; do for corner in slow fast; do \
+	@echo "integration-timing: flat and chip sessions, func and shift at slow and fast, then the stated latency moved by 100 ps either way (logs in $(INTEGRATION))"
+	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  rm -f $(INTEGRATION)/flat_$${mode}_$$corner.tsv $(INTEGRATION)/integration_$${mode}_$$corner.rpt; \
 	  env $(INTEGRATION_FLAT) ROLE=flat MODE=$$mode CORNER=$$corner \
 	    sta -no_splash -exit scripts/integration_timing.tcl > $(INTEGRATION)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
@@ -342,7 +352,9 @@ hold-buffers: scripts/hold_buffers.tcl scripts/long_nets.tcl
 	exit $$status
 	! env $(HOLD_PART) HOLD_MARGINS="0" PLANT_CLOCK_BUFFER=1 REPORT_DIR=$(HOLD_BUFFERS)/planted \
 	  $(OPENROAD_TCL) -threads 1 scripts/hold_buffers.tcl > $(HOLD_BUFFERS)/planted.log 2>&1
-	grep -q 'FAIL unclassified hold999999' $(HOLD_BUFFERS)/planted.log
+	@grep -q 'FAIL unclassified hold999999' $(HOLD_BUFFERS)/planted.log \
+	  || { tail -n 5 $(HOLD_BUFFERS)/planted.log; echo "the planted clock buffer was not found unclassified"; exit 1; }
+	@echo "planted case, a buffer on a clock pin: failed as it must ($(HOLD_BUFFERS)/planted.log)"
 
 # THRESHOLD VOLTAGE SHARE
 # The requirements' limit on SLVT cells, for each level's final database. The planted case
@@ -362,4 +374,6 @@ vt-share: $(FXM_PART_FINAL)/final.odb $(VOLE_FINAL)/final.odb scripts/vt_share.t
 	! env LEVEL=fxm_part INPUT=$(FXM_PART_FINAL)/final.odb SLVT_LIMIT=$(SLVT_LIMIT) PLANT_SLVT=1 \
 	  REPORT=$(VT_SHARE)/planted/fxm_part.rpt $(OPENROAD_TCL) -threads 1 scripts/vt_share.tcl \
 	  > $(VT_SHARE)/planted.log 2>&1
-	grep -q '^FAIL SLVT share' $(VT_SHARE)/planted/fxm_part.rpt
+	@grep -q '^FAIL SLVT share' $(VT_SHARE)/planted/fxm_part.rpt \
+	  || { tail -n 5 $(VT_SHARE)/planted.log; echo "the planted SLVT share did not fail"; exit 1; }
+	@echo "planted case, every RVT cell of the partition moved to SLVT: failed as it must ($(VT_SHARE)/planted/fxm_part.rpt)"

@@ -208,8 +208,7 @@ KLayout, Python 3.11 and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
                                 # the test command: benches, coverage and mutants, proofs, mutant proofs, model, four-state
                                 # run, both levels to scan-stitched placement (the top on the partition's
                                 # placement-stage abstract), early checks, floorplan checks
-    make signoff THREADS=8 RUN=<run>
-                                # both levels from the checkout to GDS and views, the sign-off command on
+    make signoff RUN=<run>      # both levels from the checkout to GDS and views, the sign-off command on
                                 # each (the partition's beside the top's layout), then flat timing, clock
                                 # report, scan shift, power ratio, four-state run, hand-off, chip-level edge
                                 # timing, latency and budget tables, hold buffers, SLVT share, three at a time
@@ -219,6 +218,15 @@ KLayout, Python 3.11 and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
     make handoff RUN=<run>      # the hand-off folder build/handoff from the built views, with its manifest
 
 `build/` holds every result and is not committed.
+
+`THREADS` sets the threads of placement, routing, repair and the sign-off command. It is 8 by
+default, the count at which the signed-off runs were built; runs P30 and T25 at 4 threads gave final
+DEFs byte-identical to those of P31 and T26 at 8, at both levels. `RUN` names the run in the
+hand-off manifest and in the two generated tables, which `make signoff` writes again; without it,
+the run is named by the checkout's commit. Each planted case of its checks, an input that a check
+must fail on, writes its output to the build folder and prints one line when it fails as it must; a
+case that does not fail so fails its target. The last line of `make signoff` says that every step
+passed, or names the steps that failed.
 
 ## Documents
 
