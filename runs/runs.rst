@@ -75,6 +75,12 @@ P28    fxm_part  clean run, SIGNOFF PASS [46]_          +2.9      0         +3.5
 T23    vole_fxm  clean run on P28, SIGNOFF PASS [46]_   +14.4     0         +5.8       0         0        3,394
 P29    fxm_part  release rebuild, SIGNOFF PASS [47]_    +2.9      0         +3.5       0         0        1,642
 T24    vole_fxm  release rebuild, SIGNOFF PASS [47]_    +14.4     0         +5.8       0         0        3,394
+P30    fxm_part  c134259 at 4 threads, PASS [48]_       +2.9      0         +3.5       0         0        1,642
+T25    vole_fxm  c134259, checks fail [48]_             +14.4     0         +5.8       0         0        3,394
+P31    fxm_part  make signoff of 4052f56, PASS [49]_    +2.9      0         +3.5       0         0        1,642
+T26    vole_fxm  make signoff of 4052f56, PASS [49]_    +14.4     0         +5.8       0         0        3,394
+P32    fxm_part  sign-off of P31 at b91babd [50]_       +2.9      0         +3.5       0         0        1,642
+T27    vole_fxm  sign-off of T26 at b91babd [50]_       +14.4     0         +5.8       0         0        3,394
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -207,6 +213,16 @@ T24    vole_fxm  release rebuild, SIGNOFF PASS [47]_    +14.4     0         +5.8
 .. [47] ``make signoff THREADS=8 RUN=T24 SIGNOFF_ARGS=--release`` of 0dfeefd in a clean clone
    with an empty build folder; the final DEFs of both levels equal P28's and T23's byte for byte,
    and the run's own sign-off with the release bars passes at both levels (runs/closure.rst)
+.. [48] ``make signoff`` of c134259, without arguments, so at 4 threads and with no run name, in
+   a clean clone with an empty build folder; both levels pass the sign-off command, the hand-off
+   stops for want of a run name, and the checks that read it do not run (runs/closure.rst)
+.. [49] ``make signoff`` of 4052f56, without arguments, so at 8 threads and run 4052f56a6901, in a
+   clean clone with an empty build folder, beside P30 and T25; the final DEFs of both levels equal
+   P30's and T25's byte for byte, the record check finds the sign-off figures of runs/signoff.csv,
+   every check passes and the make exits 0 (runs/closure.rst)
+.. [50] ``make signoff THREADS=4`` of b91babd in another clone on P31's and T26's build folder,
+   whose layout stages were all up to date: the sign-off command on both levels and the project's
+   checks again; every step passes, and the make prints no line that names FAIL (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
@@ -218,14 +234,14 @@ run ("Closure runs: scan order, slew at the partition pins, ECO route and the cl
 E6     vole_fxm  E5 again from make [18]_               --        --        --         --        --       --
 
 Records: "fxm_part trial placement" (P1, P2), "fxm_part back end" (P3, P4), "Placement gate" (T2,
-T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing, ECO
-and sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO route
-and the clean run" (P7 to P13, T11 to T16, E4 to E10), "Clean run T17: the trunk allowance at its
-routed figure, and flat timing's port references" (P14, T17, E11, E12), "Repair run T18: functional
-mends, the partition's routed ECO and the hand-off reference" (P15 to P19, T18), "Clean run T20:
-supply stacks in the SRAM channels, the scan enable's clusters and stray clock sinks" (P20 to P25,
-T19, T20, E13 to E15), "Clean run T22: the alignment mend laid out with both levels" (P26, P27,
-T21, T22, E16), "Clean run T23: the partition clock trim on the routed trunk, and the fix stage"
-(E17, P28, T23), "Release rebuild T24" (P29, T24), "Hold buffers and long nets" (P4, T10),
-"Testbench and model findings", and "Vole-FXM run history" (P1 to T10, and the changes before P10
-and T13).
+T3), "vole_fxm timing views, leaf clock gates and clock tree" (T3 to T5), "vole_fxm routing, ECO and
+sign-off" (P5, T6 to T10, P6), "Closure runs: scan order, slew at the partition pins, ECO route and
+the clean run" (P7 to P13, T11 to T16, E4 to E10), "Clean run T17: the trunk allowance at its routed
+figure, and flat timing's port references" (P14, T17, E11, E12), "Repair run T18: functional mends,
+the partition's routed ECO and the hand-off reference" (P15 to P19, T18), "Clean run T20: supply
+stacks in the SRAM channels, the scan enable's clusters and stray clock sinks" (P20 to P25, T19,
+T20, E13 to E15), "Clean run T22: the alignment mend laid out with both levels" (P26, P27, T21, T22,
+E16), "Clean run T23: the partition clock trim on the routed trunk, and the fix stage" (E17, P28,
+T23), "Release rebuild T24" (P29, T24), "make signoff without arguments" (P30 to P33, T25 to T28),
+"Hold buffers and long nets" (P4, T10), "Testbench and model findings", and "Vole-FXM run history"
+(P1 to T10, and the changes before P10 and T13).
