@@ -21,8 +21,9 @@ the sign-off figures (all but the bench's run time) and the project checks' repo
 below, which names P28 and T23, holds for P29 and T24 too ("Release rebuild T24" in
 `runs/closure.rst`). Between a65603b and 0dfeefd the flow changed only by 6c91191, which moves
 repeated code of the top's flow into shared procedures and a make macro; T24 is the first layout
-built with it. The commits after 0dfeefd change documents, records and the latency table's
-generator.
+built with it. The commits after 0dfeefd change documents, records, the latency table's
+generator, the scan-shift check's summary line and the Makefile's `signoff` target; none changes a
+layout stage, a limit or a check's verdict.
 
 T23's own sign-off of the top failed `slack` only on the pending row `vole_fxm:slack`, under
 which nothing failed any more; at aadffeb, which removes the row, `signoff run
@@ -93,6 +94,11 @@ On this commit:
   pin (`doc/integration.rst`). The hand-off refuses a view or hand-off SDC that sets a driving
   cell.
 - `make signoff` runs the SLVT share check on each level's final database (`make vt-share`).
+- `make signoff` without arguments runs every step: `THREADS` defaults to 8 and `RUN` to the
+  checkout's commit, which the target checks before any layout stage. `integration-timing` names
+  each missing input. Each planted case prints one line when it fails as it must, and the last
+  line says that every step passed or names the steps that failed ("make signoff without
+  arguments" in `runs/closure.rst`).
 - The partition flow has an ECO stage on the routed database. It groups the scan enable's loads
   in clusters of at most 24 and, since dd965d0, reads the SDC again after the routed parasitics.
 - The top's ECO stage trims each partition clock pin on the routed trunk before its repair, with
@@ -208,7 +214,7 @@ KLayout, Python 3.11 and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
                                 # the test command: benches, coverage and mutants, proofs, mutant proofs, model, four-state
                                 # run, both levels to scan-stitched placement (the top on the partition's
                                 # placement-stage abstract), early checks, floorplan checks
-    make signoff RUN=<run>      # both levels from the checkout to GDS and views, the sign-off command on
+    make signoff [RUN=<run>]    # both levels from the checkout to GDS and views, the sign-off command on
                                 # each (the partition's beside the top's layout), then flat timing, clock
                                 # report, scan shift, power ratio, four-state run, hand-off, chip-level edge
                                 # timing, latency and budget tables, hold buffers, SLVT share, three at a time
