@@ -81,6 +81,8 @@ P31    fxm_part  make signoff of 4052f56, PASS [49]_    +2.9      0         +3.5
 T26    vole_fxm  make signoff of 4052f56, PASS [49]_    +14.4     0         +5.8       0         0        3,394
 P32    fxm_part  sign-off of P31 at b91babd [50]_       +2.9      0         +3.5       0         0        1,642
 T27    vole_fxm  sign-off of T26 at b91babd [50]_       +14.4     0         +5.8       0         0        3,394
+P33    fxm_part  make signoff of fbd764a, PASS [51]_    +2.9      0         +3.5       0         0        1,642
+T28    vole_fxm  make signoff of fbd764a, PASS [51]_    +14.4     0         +5.8       0         0        3,394
 =====  ========  =====================================  ========  ========  =========  ========  =======  ==========
 
 .. [1] a trial global route of P1 outside the flow, signal nets only
@@ -223,6 +225,10 @@ T27    vole_fxm  sign-off of T26 at b91babd [50]_       +14.4     0         +5.8
 .. [50] ``make signoff THREADS=4`` of b91babd in another clone on P31's and T26's build folder,
    whose layout stages were all up to date: the sign-off command on both levels and the project's
    checks again; every step passes, and the make prints no line that names FAIL (runs/closure.rst)
+.. [51] ``make signoff`` of fbd764a, without arguments, so at 8 threads and run fbd764aa7744, in a
+   clean clone with an empty build folder on a slower machine; both levels pass the sign-off
+   command with the figures of runs/signoff.csv, every check passes and the make exits 0 after
+   6 h 1 min (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count
 .. [3] timed with the partition's placement-stage abstract, whose clock tree path of 4.85 ns
    makes slack at the partition boundary meaningless; the top's own paths are valid
