@@ -226,7 +226,7 @@ T28    vole_fxm  make signoff of fbd764a, PASS [51]_    +14.4     0         +5.8
    whose layout stages were all up to date: the sign-off command on both levels and the project's
    checks again; every step passes, and the make prints no line that names FAIL (runs/closure.rst)
 .. [51] ``make signoff`` of fbd764a, without arguments, so at 8 threads and run fbd764aa7744, in a
-   clean clone with an empty build folder on a slower machine; both levels pass the sign-off
+   clean clone with an empty build folder after the machine's restart; both levels pass the sign-off
    command with the figures of runs/signoff.csv, every check passes and the make exits 0 after
    6 h 1 min (runs/closure.rst)
 .. [4] sign-off's extracted timing, worst over modes and corners; DRC is sign-off's count

@@ -21,9 +21,12 @@ the sign-off figures (all but the bench's run time) and the project checks' repo
 below, which names P28 and T23, holds for P29 and T24 too ("Release rebuild T24" in
 `runs/closure.rst`). Between a65603b and 0dfeefd the flow changed only by 6c91191, which moves
 repeated code of the top's flow into shared procedures and a make macro; T24 is the first layout
-built with it. The commits after 0dfeefd change documents, records, the latency table's
-generator, the scan-shift check's summary line and the Makefile's `signoff` target; none changes a
-layout stage, a limit or a check's verdict.
+built with it. P33 and T28, `make signoff` without arguments of fbd764a in a fresh clone, pass
+sign-off at both levels with the same figures (the record check against `runs/signoff.csv`) and
+every project check ("make signoff without arguments" in `runs/closure.rst`). The commits after
+0dfeefd change documents, records, the latency table's generator, the scan-shift check's
+summary line and the Makefile's `signoff` target, and add the run records' excerpt script
+`scripts/signoff_excerpt.py`; none changes a layout stage, a limit or a check's verdict.
 
 T23's own sign-off of the top failed `slack` only on the pending row `vole_fxm:slack`, under
 which nothing failed any more; at aadffeb, which removes the row, `signoff run
